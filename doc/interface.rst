@@ -1,0 +1,339 @@
+Gueret-BDD interface
+====================
+
+``bdd_top`` takes four sensor links, finds the Bragg disks of each complete
+frame and sends up to 16 peak records per pattern on a valid/ready port. The
+host programs it over APB: run control, threshold, power and the template
+spectrum. This document gives everything seen at the ports and registers.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``rx_clk0`` .. ``rx_clk3``
+     - in
+     - 1
+     -
+     - forwarded link clocks, 400 MHz
+   * - ``rx_data0`` .. ``rx_data3``
+     - in
+     - 4
+     - ``rx_clkn``, both edges
+     - link lanes
+   * - ``rx_frame0`` .. ``rx_frame3``
+     - in
+     - 1
+     - ``rx_clkn``, both edges
+     - frame marker
+   * - ``rx_rst_n0`` .. ``rx_rst_n3``
+     - in
+     - 1
+     - asynchronous
+     - link resets, active low
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.06 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low
+   * - ``pk_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - record offered
+   * - ``pk_data``
+     - out
+     - 64
+     - ``core_clk``
+     - record
+   * - ``pk_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - record accepted when high with ``pk_valid``
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz
+   * - ``presetn``
+     - in
+     - 1
+     - asynchronous
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32
+     - ``pclk``
+     - APB data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - APB response
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - scan shift enable and test mode, 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 15
+     - each chain's clock
+     - scan chains
+
+Links
+-----
+
+Link ``n`` carries sensor quadrant ``n``: sensor rows ``64 (n >> 1)`` to
+``+63`` and columns ``64 (n & 1)`` to ``+63``, in raster order, one 8-bit
+count per ``rx_clkn`` cycle. Lane ``i`` carries bit ``i`` of the count at the
+rising edge and bit ``i + 4`` at the following falling edge. ``rx_framen`` is
+sampled at both edges and is high at both for every pixel of a frame. Data
+and marker are valid from 450 ps before to 450 ps after every edge at the
+pins.
+
+A frame is the run of cycles in which the marker is high at the rising edge.
+Its start tag is sent at the first such cycle, its end tag at the first cycle
+with the marker low again. The frame is good when it has exactly 4,096
+pixels, both samples of the marker agreed in every cycle of the frame (and
+at the closing edge), and no pixel was lost. Pixels beyond the 4,096th are
+discarded. The channel bins 2x2: binned point ``(R, C)`` of the 64x64 frame,
+with ``R = 32 (n >> 1) + y`` and ``C = 32 (n & 1) + x``, is the sum of the
+four quadrant pixels ``(2y, 2x)``, ``(2y, 2x+1)``, ``(2y+1, 2x)`` and
+``(2y+1, 2x+1)``.
+
+After a link or core reset the link is down until it sees the marker low and
+then high: pixels of a frame already running are discarded.
+
+Frames of the four links are grouped into one pattern as the plan's frame
+groups describe. Each group takes the next frame number, whether it is kept
+or dropped, so one sensor frame advances the number once. A group is
+dropped, and counted once in DROPS, when no frame set is free at its first
+start, when a link misses it, restarts within it, ends it bad, or is reset
+during it, or when it is not complete 16,384 ``core_clk`` cycles after its
+first start.
+
+Peak records
+------------
+
+A processed pattern gives between 1 and 16 records, strongest first, the
+last one flagged. A pattern with no candidate gives one record with EMPTY
+and LAST set and every other field but FRAME zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 63:48
+     - FRAME
+     - frame number of the group, modulo 65,536
+   * - 47:44
+     - RANK
+     - 0 for the strongest peak
+   * - 43
+     - LAST
+     - last record of the pattern
+   * - 42
+     - EMPTY
+     - pattern had no candidate
+   * - 41:36
+     - EXP
+     - map exponent ``e``
+   * - 35:32
+     - reserved
+     - 0
+   * - 31:24
+     - ROW
+     - refined row in quarters of a binned pixel, 0 to 255
+   * - 23:16
+     - COL
+     - refined column in quarters of a binned pixel, 0 to 255
+   * - 15:0
+     - VALUE
+     - map mantissa ``m`` at the integer peak; the peak value is
+       ``m 2^EXP``
+
+``pk_data`` is stable while ``pk_valid`` is high and ``pk_ready`` low.
+Records are buffered in a four-entry queue; while it is full, refinement of
+the next peak waits, and the pattern's sets stay busy until its last record
+has been accepted. Capture goes on meanwhile.
+
+Registers
+---------
+
+All registers are 32 bits wide. Reads of unused bits return 0. An access to
+an address not listed ends with ``apb_pslverr``; a write there changes
+nothing and a read returns 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - CTRL
+     - RW
+     - 0
+     - bit 0 RUN: start patterns while set
+   * - 0x004
+     - STATUS
+     - RO, W1C
+     - 0x3 (core in reset at power-up)
+     - bit 0 HALTED, bit 1 CORE_RESET, bit 2 TEMPLATE_LOST (write 1 to clear)
+   * - 0x008
+     - THRESHOLD
+     - RW
+     - 0
+     - peak threshold in map units, bits 31:0
+   * - 0x00C
+     - POWER
+     - RW
+     - 0
+     - bits 6:0 ``k``, power ``p = -k/64``; a write above 64 stores 64
+   * - 0x010
+     - FRAMES
+     - RO
+     - 0
+     - bits 15:0 frame groups opened
+   * - 0x014
+     - DROPS
+     - RO
+     - 0
+     - bits 15:0 frame groups dropped
+   * - 0x018
+     - PATTERNS
+     - RO
+     - 0
+     - bits 15:0 patterns completed
+   * - 0x01C
+     - CYCLES
+     - RO
+     - 0
+     - ``core_clk`` cycles of the last pattern, from its start to the
+       acceptance of its last record
+   * - 0x020
+     - TADDR
+     - RW
+     - 0
+     - bits 11:0 template point address: tile ``32 tr + tc`` in bits 11:2,
+       point ``2i + j`` in bits 1:0
+   * - 0x024
+     - TDATA
+     - WO
+     -
+     - template point at TADDR, real part bits 15:0, imaginary part 31:16
+
+HALTED is RUN clear and no pattern in progress. CORE_RESET is the core
+domain's reset as seen in ``pclk``. The counters and HALTED are copied from
+``core_clk`` to ``pclk`` continuously and may lag the core by up to 100 ns.
+THRESHOLD and POWER are copied into the core continuously and taken into the
+pattern's shadow registers when the pattern starts, so a write mid-pattern
+acts from the next pattern on.
+
+The template point at TADDR holds the template spectrum at frequency
+``(bitrev6(2tr + i), bitrev6(2tc + j))``, scaled so that 16384 is 1.0; the
+hardware conjugates it.
+
+Conflicts and their outcomes
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - TDATA write while HALTED or CORE_RESET is not as required (HALTED 0 or
+       CORE_RESET 1)
+     - ends at once with ``apb_pslverr``; nothing is stored and TADDR does
+       not move
+   * - TDATA write while halted
+     - stored in the staging tile, TADDR increments; the write of point 3
+       sends the four staged points to the template macro as one tile
+   * - TDATA point 3 write while the previous tile is still in transfer
+     - wait states until that transfer ends, then as above
+   * - core reset during a tile transfer
+     - the tile may or may not be written; TEMPLATE_LOST is set; a write
+       waiting on the transfer ends with ``apb_pslverr``
+   * - CTRL write while a tile transfer is in progress
+     - wait states until the transfer ends, so a pattern never starts before
+       the last tile is in the template
+   * - RUN cleared during a pattern
+     - the pattern completes; no new pattern starts; HALTED rises after the
+       last record is accepted
+   * - THRESHOLD or POWER written during a pattern
+     - takes effect at the next pattern start
+   * - frame start while no set is free
+     - the group is opened, numbered and dropped
+   * - ``pk_ready`` low
+     - records wait in the queue; then refinement waits; frames that find no
+       free set are dropped
+   * - two link frames of one group arrive in any order
+     - the order is free; the group waits for all four ends or its time-out
+
+Resets
+------
+
+Each reset is asynchronous at its pin and reaches the logic through a
+two-flop synchronizer in every domain that it clears, so it asserts and
+deasserts on clock edges there. Its clocks must run for its minimum length.
+No port accepts a transfer while the logic behind it is in reset:
+``pk_valid`` is low, ``apb_pready`` is low, and link data are discarded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+     - Minimum length, clocks running
+   * - ``core_rst_n``
+     - sequencer, sets, channels' core side, link FIFOs and tile writers (both
+       sides), sorter, refinement, peak queue, core side of the APB crossing,
+       counters; ``pk_valid`` is forced low at once, without a clock
+     - SRAM contents, APB registers
+     - 8 ``pclk`` cycles (80 ns), which covers 16 ``core_clk`` and 8
+       ``rx_clk`` cycles
+   * - ``rx_rst_nn``
+     - link ``n``'s capture and binning, both sides of its FIFO, its tile
+       writer; the group that link ``n`` is in is dropped
+     - everything else
+     - 8 ``rx_clkn`` cycles and 8 ``core_clk`` cycles
+   * - ``presetn``
+     - APB registers (RUN, THRESHOLD, POWER, TADDR, TEMPLATE_LOST), the
+       staging tile, both sides of the APB crossings; ``apb_pready`` is
+       forced low at once
+     - core state; the core keeps its copies of THRESHOLD and POWER until the
+       first copy after the reset
+     - 8 ``pclk`` cycles
+
+After a reset ends, the logic it cleared leaves reset within three cycles of
+each of its clocks. An APB access in the first ``pclk`` cycle after
+``presetn`` rises waits (``apb_pready`` low) until the APB logic is out of
+reset, then completes normally.

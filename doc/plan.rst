@@ -1,0 +1,603 @@
+Gueret-BDD plan
+===============
+
+Gueret-BDD finds Bragg disks in 4D-STEM diffraction patterns. A 128x128
+counting sensor reads out in four quadrants, each on its own
+source-synchronous link into one of four identical channel partitions
+(``bdd_channel``, instances ``u_channel0`` to ``u_channel3``). A channel
+captures its link, bins 2x2 and crosses into ``core_clk``. The four channels
+then run, in lockstep, a banked 64x64 FFT, a hybrid correlation against the
+probe template, the inverse FFT and 3x3 non-maximum suppression. The top
+(``bdd_top``) keeps the 16 strongest peaks, refines each to a quarter pixel
+with an upsampled DFT evaluated as kernel multiply-accumulates on the
+channels' butterflies, and sends them out as 64-bit records.
+
+What is seen at the ports and registers is in the interface specification
+(``doc/interface.rst``). This document is the implementation specification:
+the arithmetic that the reference model and the RTL share bit for bit, the
+schedule, the interfaces between units, the floorplan and the clocking.
+
+Levels and clocks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Cells (estimate)
+     - Notes
+   * - partition
+     - ``bdd_channel``
+     - 26,000 each
+     - hardened once, placed four times, R0
+   * - top
+     - ``bdd_top``
+     - 17,000 own
+     - 16 SRAM macros, four channel macros
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 0.943 ns (1.06 GHz)
+     - datapath, SRAMs, sequencer, sorter, peak port
+   * - ``rx_clk0`` to ``rx_clk3`` (``rx_clk`` in the channel)
+     - 2.5 ns, DDR
+     - link capture and binning
+   * - ``pclk``
+     - 10 ns
+     - APB registers
+
+Every pair of clocks is asynchronous. The modes are ``func`` and ``shift``;
+in ``shift``, ``scan_en`` and ``test_mode`` are 1 and every clock runs at
+10 ns.
+
+The channel parameter ``BUTTERFLIES`` (1 or 2, default 2) sets the number of
+butterflies. It is set by its default only, since the channel is hardened.
+
+Data flow
+---------
+
+A pattern passes through these operations. The channels run every operation
+except NMS in lockstep, each on its own share of the tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Passes
+     - Reads
+     - Writes
+     - Cycles per pass
+   * - capture
+     - continuous
+     - link
+     - capture set
+     - one tile word per 8 ``rx_clk`` cycles at most
+   * - forward FFT, rows then columns
+     - 12
+     - source set
+     - other set
+     - 256
+   * - hybrid multiply (``HYB_MUL``)
+     - 1
+     - source set and template
+     - other set
+     - 512
+   * - hybrid scale (``HYB_SCALE``)
+     - 1
+     - source set
+     - other set
+     - 512
+   * - inverse FFT, rows then columns
+     - 12
+     - source set
+     - other set
+     - 256
+   * - NMS and sort
+     - 1
+     - map set, 18x18 tiles
+     - candidates to the sorter
+     - about 400
+   * - refinement
+     - 1 per kept peak
+     - map set, 8 tile rows
+     - partial grids to the top
+     - at most 1,632
+
+The forward FFT starts on the frame set F and ping-pongs with the work set
+W. After 12 forward passes, two hybrid passes and 12 inverse passes (26
+passes) the correlation map ends in F. NMS and refinement read F.
+
+Frame sets and memory map
+-------------------------
+
+Sixteen ``fakeram_256x128`` macros (single port, 218 ps clock to output,
+typical view only) stand behind ``bdd_sram_256x128``. Bank ``b`` (0 to 3)
+holds one macro of each frame set (sets 0, 1 and 2) and one template macro
+(set code 3).
+
+A word is a 2x2 tile of complex points. Tile ``(tr, tc)``, with ``tr`` and
+``tc`` from 0 to 31, holds map points ``(2tr+i, 2tc+j)`` for ``i, j`` in
+{0, 1}. Point ``(i, j)`` takes word bits ``[32(2i+j)+31 : 32(2i+j)]``, the
+real part in the low 16 bits and the imaginary part in the high 16 bits, both
+two's complement.
+
+Tile ``(tr, tc)`` lies in bank ``(tr + tc) mod 4`` at address
+``8 tr + floor(tc / 4)``. Four channels that read four tile rows ``4k + c``,
+or four tile columns, at the same column (row) index always hit four
+different banks.
+
+Each set has a state: free, capture (armed or owned by a frame group), ready
+(a committed frame) or busy (frame or work set of the running pattern). At
+most one set is in capture. Whenever no set is in capture and one is free,
+that one is armed. A pattern starts when the sequencer is running, a set is
+ready and a set is free: the ready set becomes F and the free set W. Both
+return to free when the pattern's last record has been accepted at the peak
+port. Three sets suffice because capture never waits for more than one
+pattern.
+
+The template macros hold the template spectrum in the same tile order, and
+in the order in which the forward FFT leaves its output (bit-reversed rows
+and columns, see below).
+
+Fixed-point arithmetic
+----------------------
+
+This section defines every stage to the bit. The reference model
+(``model/bdd_model.py``) and the RTL implement it as written. All values are
+two's complement integers. The notation:
+
+- ``sat16(v)`` clamps to [-32768, 32767].
+- ``rnd(v, s)`` is ``v`` for ``s = 0`` and ``floor((v + 2^(s-1)) / 2^s)``
+  for ``s > 0``.
+- ``cmul(x, w, s)`` of complex ``x`` and ``w`` is
+  ``(sat16(rnd(xr wr - xi wi, s)), sat16(rnd(xr wi + xi wr, s)))``, with the
+  products and sums exact.
+- ``neg16(v)`` is ``sat16(-v)``.
+
+Twiddles
+~~~~~~~~
+
+For ``k`` from 0 to 31, ``C(k) = floor(16384 cos(2 pi k / 64) + 0.5)`` and
+``S(k) = floor(16384 sin(2 pi k / 64) + 0.5)``. The forward transform uses
+``w = (C(k), -S(k))`` and the inverse ``w = (C(k), S(k))``. ``C(0)`` is
+16384 and fits in 16 bits.
+
+Block exponent
+~~~~~~~~~~~~~~
+
+Every pass after the first shifts its inputs right by ``s`` (0, 1 or 2)
+before it computes: ``a_s = rnd(a, s)`` on the real and imaginary parts of
+every point that it reads from a frame set (not on the template). The shift
+comes from the outputs of the previous pass, over all four channels:
+
+- level 2 if any real or imaginary part written is at least 16384 or below
+  -16384,
+- else level 1 if any is at least 8192 or below -8192,
+- else level 0.
+
+Each channel reports its own level when its pass is done
+(``seq_scale``), and the sequencer applies the largest of the four to the
+next pass. The first forward pass uses ``s = 0``, since binned counts are at
+most 1,020. With the inputs of a pass below 2^13, no butterfly output can
+leave 16 bits, so ``sat16`` never acts in the FFT; it stays in the
+definition so that every input has a defined result.
+
+The map exponent ``e`` is the sum of the shifts applied by the 12 inverse
+passes. A map point with mantissa ``m`` has the value ``m 2^e``. Threshold
+and peak value are in these units.
+
+FFT passes
+~~~~~~~~~~
+
+A row pass transforms along the column index of every point row; a column
+pass along the row index of every point column. ``p`` is the point index
+along the transform, ``d`` the butterfly distance.
+
+- Forward pass ``s`` (0 to 5, rows first, then columns) is decimation in
+  frequency with ``d = 32 >> s``. For every ``p`` with ``p mod 2d < d``,
+  ``a`` at ``p`` and ``b`` at ``p + d``, ``k = (p mod d) << s``:
+  ``A = (sat16(a_r + b_r), sat16(a_i + b_i))`` and
+  ``B = cmul((sat16(a_r - b_r), sat16(a_i - b_i)), w(k), 14)``, where ``a``
+  and ``b`` are the shifted inputs. ``A`` is written at ``p`` and ``B`` at
+  ``p + d``. After the six row and six column passes point ``(r, c)`` holds
+  the spectrum at frequency ``(bitrev6(r), bitrev6(c))``.
+- Inverse pass ``s`` (0 to 5, rows first, then columns) is decimation in
+  time with ``d = 1 << s`` and ``k = (p mod d) << (5 - s)``:
+  ``t = cmul(b, conj w(k), 14)``, ``A = a + t``, ``B = a - t``, each part
+  through ``sat16``. The output is in natural order.
+
+Neither direction divides by 64; the block exponent takes the growth.
+
+Hybrid correlation
+~~~~~~~~~~~~~~~~~~
+
+``HYB_MUL`` multiplies each shifted spectrum point ``f`` by the conjugate of
+the template point ``T`` at the same place:
+``P = cmul(f, (T_r, neg16(T_i)), 14)``. The template is scaled so that 16384
+is 1.0.
+
+``HYB_SCALE`` reads ``P`` (shifted by its own block exponent) and scales it
+by its magnitude raised to ``p = -k/64`` (``k`` from the POWER register, 0
+to 64), normalized so that a point of magnitude 4096 is unchanged:
+
+1. ``a = |P_r|``, ``b = |P_i|``; ``mag = max(a, b) + (min(a, b) >> 2) +
+   (min(a, b) >> 3)``.
+2. If ``mag = 0``, ``H = (0, 0)``.
+3. ``n = floor(log2 mag)``, ``f = floor(mag 2^6 / 2^n) - 64`` (six fraction
+   bits), ``L = 64 n + f``.
+4. ``X = k (768 - L)``, ``E = floor((X + 32) / 64)``, ``ei = floor(E / 64)``,
+   ``ef = E - 64 ei``, ``g = 16384 + 256 ef``.
+5. ``H = cmul(P, (g, 0), 14 - ei)``.
+
+For ``k = 0``, ``H = P``. For ``k = 64`` every point leaves with a magnitude
+near 4096 (phase correlation). ``bdd_hybrid`` computes steps 1 to 4; the
+multiply in step 5, and the one in ``HYB_MUL``, run on the butterfly
+multipliers. With inputs below 2^13, ``ei`` lies in [-2, 12], so the shift
+``14 - ei`` lies in [2, 16].
+
+Non-maximum suppression
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The map is real; NMS reads the real parts ``m``. Channel ``c`` owns the
+quarter of rows ``32 (c >> 1)`` to ``+31`` and columns ``32 (c & 1)`` to
+``+31``, and reads it with one halo row and column on every side. Indices
+wrap modulo 64. A point is a candidate when all of these hold:
+
+- ``m >= t``, where ``t = ceil(THRESHOLD / 2^e)`` (the sequencer sends ``t``
+  as ``seq_threshold``, 17 bits, so the test is exact);
+- ``m`` is greater than its neighbors at offsets (-1,-1), (-1,0), (-1,+1)
+  and (0,-1);
+- ``m`` is not less than its neighbors at offsets (0,+1), (+1,-1), (+1,0)
+  and (+1,+1).
+
+A plateau therefore gives exactly one candidate, and a peak on a quarter
+boundary is reported once, by the channel that owns the point. With each
+candidate the channel sends two direction bits: ``row_up`` is
+``m(r+1, c) > m(r-1, c)`` and ``col_up`` is ``m(r, c+1) > m(r, c-1)``.
+
+Sort
+~~~~
+
+The sorter keeps the 16 greatest candidates in the order: larger ``m``
+first, then lower row, then lower column. The order in which candidates
+arrive does not change the result.
+
+Refinement
+~~~~~~~~~~
+
+For a kept peak at ``(r0, c0)`` the grid offsets along each axis, in
+quarters of a binned pixel, are (-1, 0, +1, +2) when the direction bit is
+set and (-2, -1, 0, +1) otherwise. Grid index ``u`` (rows) and ``v``
+(columns) run from 0 to 3 in that order.
+
+The kernel is the real periodic sinc ``D(t) = sin(pi t) / (64 tan(pi t /
+64))``, with ``D = 1`` at multiples of 64. ``Dq(q)``, for ``q`` from 0 to
+255 in quarter steps (``t = q / 4``), is ``floor(16384 D(q / 4) + 0.5)``;
+``Dq`` is exactly 16384 at ``q = 0`` and 0 at the other multiples of 4.
+Indices of ``Dq`` are taken modulo 256.
+
+For each row ``m`` owned by the channel (rows ``16c`` to ``16c+15``) and each
+column offset ``ov``:
+
+- ``W(m, v) = sum over n of Dq(4 (c0 - n) + ov) map(m, n)``, exact,
+- ``W'(m, v) = sat16(rnd(W(m, v), 14))``.
+
+For ``ov = 0``, ``W'(m, v) = map(m, c0)`` and no multiply is needed. Each
+channel forms the partial grid
+``Z_c(u, v) = sum over its rows m of Dq(4 (r0 - m) + ou) W'(m, v)``, exact;
+for ``ou = 0`` only ``m = r0`` contributes, as ``16384 W'(r0, v)``. The top
+sums the four partial grids, ``Z = sum Z_c``, and takes the first largest
+``Z(u, v)`` in the order ``u`` major, ``v`` minor. The refined position is
+``row_q = (4 r0 + ou) mod 256`` and ``col_q = (4 c0 + ov) mod 256``. The
+record's value is the sorter's ``m`` at ``(r0, c0)``, not ``Z``.
+
+``W`` needs 38 bits and ``Z`` 37 bits with sign; the RTL uses 40.
+
+Bank schedule and stalls
+------------------------
+
+Row passes give channel ``c`` the tile rows ``4k + c`` (k from 0 to 7), in
+the order k, then ``tc``. Column passes give it tile columns ``4k + c`` in
+the order k, then ``tr``. For a butterfly distance of two points or more the
+partner tiles are read in consecutive cycles; for a distance of one point
+both partners lie in one tile. Hybrid passes use the row-pass order and read
+the frame-set tile and the template tile in consecutive cycles. Since every
+channel issues the same tile index in the same cycle, the four reads (and
+the four writes) of a cycle hit four different banks of one set. Reads and
+writes of one pass go to different sets.
+
+NMS, refinement and capture use a rotating slot: in cycle ``n``, channel
+``c`` may access bank ``(c + n) mod 4`` only. NMS and refinement count ``n``
+in cycles in which the channels advance; capture counts every cycle. Both
+counters clear with the core reset, which reaches every channel on the same
+edge (the top synchronizes ``core_rst_n`` once).
+
+Capture words share the channel's write port. A channel whose oldest capture
+word lies in bank ``b`` raises ``seq_cap_req`` in cycle ``n - 2`` for a
+cycle ``n`` with ``(c + n) mod 4 = b`` (``n`` counting every cycle). The
+sequencer registers the OR of the four requests as ``seq_stall``, never in
+two consecutive cycles, and each channel registers ``seq_stall`` once more
+into its hold signal. In the hold cycle every processing register of every
+channel keeps its value, no processing read or write reaches a macro, and
+each channel whose oldest word lies in bank ``(c + n) mod 4`` writes it. A
+read issued just before a hold returns its data into a skid register at the
+read port, so to every unit a read request returns its data exactly three
+advancing cycles after the unit presented it (one cycle in the port
+register, one in the macro, one in the read port register). The assertion in ``bdd_xbar`` fails on any two accesses
+to one macro in one cycle.
+
+Channel interface
+-----------------
+
+All ``seq_``, ``mem_``, ``cand_`` and ``ref_`` ports are in ``core_clk`` and
+registered at their source. ``core_rst_n`` is synchronous to ``core_clk``
+(the top's reset synchronizer drives all four channels).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``rx_clk``, ``rx_rst_n``, ``rx_data``, ``rx_frame``
+     - in
+     - 1, 1, 4, 1
+     - link, its asynchronous reset
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1, 1
+     - core clock and synchronized core reset
+   * - ``mem_rd_en``, ``mem_rd_set``, ``mem_rd_bank``, ``mem_rd_addr``
+     - out
+     - 1, 2, 2, 8
+     - read request, one per cycle
+   * - ``mem_rd_data``
+     - in
+     - 128
+     - read data, two cycles after the request, into the port register
+   * - ``mem_wr_en``, ``mem_wr_set``, ``mem_wr_bank``, ``mem_wr_addr``, ``mem_wr_data``
+     - out
+     - 1, 2, 2, 8, 128
+     - write request, capture or processing
+   * - ``seq_channel``
+     - in
+     - 2
+     - channel index, tied at the top
+   * - ``seq_start``
+     - in
+     - 1
+     - one-cycle pulse: start the operation below
+   * - ``seq_op``
+     - in
+     - 3
+     - 0 forward row, 1 forward column, 2 ``HYB_MUL``, 3 ``HYB_SCALE``, 4
+       inverse row, 5 inverse column, 6 NMS, 7 refine
+   * - ``seq_pass``
+     - in
+     - 3
+     - pass number 0 to 5 within an FFT direction
+   * - ``seq_shift``
+     - in
+     - 2
+     - input shift of the pass
+   * - ``seq_src_set``, ``seq_dst_set``
+     - in
+     - 2, 2
+     - sets read and written (NMS and refine read ``seq_src_set``)
+   * - ``seq_power``
+     - in
+     - 7
+     - ``k`` of the running pattern
+   * - ``seq_threshold``
+     - in
+     - 17
+     - mantissa threshold ``t`` of the running pattern
+   * - ``seq_peak_row``, ``seq_peak_col``, ``seq_peak_row_up``, ``seq_peak_col_up``
+     - in
+     - 6, 6, 1, 1
+     - peak being refined
+   * - ``seq_stall``
+     - in
+     - 1
+     - hold in the next cycle
+   * - ``seq_cap_en``, ``seq_cap_set``
+     - in
+     - 1, 2
+     - write this link's frame into the capture set
+   * - ``seq_done``, ``seq_scale``
+     - out
+     - 1, 2
+     - pulse when the operation's last write, candidate or grid value is out;
+       the block exponent level of its outputs
+   * - ``seq_cap_req``
+     - out
+     - 1
+     - capture word waits for a stall
+   * - ``seq_frame_start``, ``seq_frame_end``, ``seq_frame_good``
+     - out
+     - 1, 1, 1
+     - pulses for start and end tags; the verdict with the end
+   * - ``seq_link_reset``
+     - out
+     - 1
+     - link reset as seen in ``core_clk``
+   * - ``cand_valid``, ``cand_ready``
+     - out, in
+     - 1, 1
+     - candidate handshake
+   * - ``cand_row``, ``cand_col``, ``cand_value``, ``cand_row_up``, ``cand_col_up``
+     - out
+     - 6, 6, 16, 1, 1
+     - candidate
+   * - ``ref_valid``, ``ref_index``, ``ref_data``
+     - out
+     - 1, 4, 40
+     - partial grid value ``Z_c(u, v)`` with index ``4u + v``, 16 per peak
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 3, 3
+     - scan (chains stitched after synthesis)
+
+The operation fields stay stable from ``seq_start`` until ``seq_done``. For
+NMS the channels run independently, and ``cand_valid`` stays high with
+stable fields until ``cand_ready``. For refinement the four channels deliver
+their 16 ``ref_`` values in the same cycles.
+
+Within the channel
+~~~~~~~~~~~~~~~~~~
+
+``bdd_channel_ctrl`` decodes the operation, owns the port registers, the
+skid register and the hold, and muxes the read port, the write port and the
+butterfly operands between the AGU, ``bdd_nms`` and ``bdd_refine``. Every
+unit sees ``hold`` and keeps all its registers while it is high. A read
+request presented by a unit in an advancing cycle returns its data, with a
+valid strobe, three advancing cycles later. The top holds ``cand_ready`` low
+and ignores ``ref_valid`` in hold cycles, so no transfer happens in one.
+
+``bdd_butterfly`` takes two complex points ``a`` and ``b``, a twiddle or
+operand ``w``, a shift and a mode (decimation in frequency, decimation in
+time, plain multiply) and returns ``A`` and ``B`` after a fixed latency. It
+also brings out the exact products ``xr wr - xi wi`` and ``xr wi + xi wr``
+(33 bits) of its multiplier, so that ``bdd_refine`` can use one multiplier
+as two real multiply-accumulates with ``x = (map, 0)`` and
+``w = (Dq1, Dq2)``.
+
+Frame groups
+------------
+
+The sequencer groups the four links' frames. The numbers below are in
+``core_clk`` cycles.
+
+- A start tag from a link whose previous start is less than 9,728 cycles
+  (9.2 us) old is a restart: it marks the link's group bad and opens nothing.
+- Otherwise, if a group was opened less than 5,300 cycles (5 us) ago and the
+  link has not joined it, the link joins it.
+- Otherwise the start opens a new group, which takes the next frame number.
+  The group is accepted when a capture set is armed and not owned; it then
+  owns that set.
+- An end tag belongs to the group that its link joined last. A bad verdict
+  marks the group bad.
+- A link reset seen in ``core_clk`` marks the group of every link in reset
+  bad.
+- A group closes when all four links have joined and ended, or 16,384
+  cycles (15.5 us) after it opened. It commits when it is accepted, all four
+  joined and ended with good verdicts, and nothing marked it bad; the set
+  becomes ready. Otherwise the group is dropped and counted once, and its set
+  is armed again.
+- At most two groups are open. A start that would open a third closes the
+  oldest first, as dropped.
+
+``seq_cap_en`` of a link is high from the cycle after it joins an accepted
+group until its end tag. The channel writes a tile word only while its
+``seq_cap_en`` is high; the verdict of the end tag also requires that all
+256 tile words of the quadrant were written.
+
+Schedule and cycle budget
+-------------------------
+
+With two butterflies a pattern needs about:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Cycles
+   * - forward FFT, 12 passes of 256
+     - 3,072
+   * - hybrid, two passes of 512
+     - 1,024
+   * - inverse FFT
+     - 3,072
+   * - NMS and sort
+     - 1,100
+   * - refinement, 16 peaks of at most 1,632
+     - 26,112
+   * - pass changes, pipeline fill, capture stalls
+     - 1,500
+   * - total
+     - 35,880
+
+The limit is 46,000. With one butterfly the FFT and hybrid phases double and
+the refinement takes twice as long per peak, about 70,000 in all, so the
+channel keeps two.
+
+Floorplan
+---------
+
+The outline is a rectangle, first estimated at 450 x 220 um. The four
+channels stand in a row along the south edge, 10 um apart, with a 14 um
+corridor south of them for the interleaved lanes. The crossbar band (about
+50 um) lies north of the channels and the SRAM row (84 um) north of the band.
+Bank ``b`` sits above channel ``b``. Each bank is two facing pairs of macros
+(F0 with F1, F2 with T), one of each pair mirrored so that their pins face a
+16 um gap that holds the set select and the hold buffers.
+
+- The channel outline follows from its placed cell area at 58%
+  utilization. The plain channels between partitions are at most 12 um wide.
+- The band height is set by its cut count: the wires crossing any vertical
+  cut use at most 60% of the M4 and M6 tracks after the router's derate. The
+  512 bank read trunks run on M6 over the SRAM row (macros block M1 to M4).
+- South edge pins, west to east: group A (links 0 and 2) centred on the gap
+  between channels 0 and 1, the peak port centred on the gap between
+  channels 1 and 2, group B (links 1 and 3) centred on the gap between
+  channels 2 and 3. Within a group the order is ``rx_data0[0]``,
+  ``rx_data2[0]``, ``rx_data0[1]``, ``rx_data2[1]``, ``rx_clk0``,
+  ``rx_clk2``, ``rx_frame0``, ``rx_frame2``, ``rx_data0[2]``,
+  ``rx_data2[2]``, ``rx_data0[3]``, ``rx_data2[3]`` (group B likewise for
+  links 1 and 3). The peak port is ``pk_ready``, ``pk_valid``, ``pk_data[0]``
+  to ``pk_data[63]``. APB, ``core_clk``, ``pclk``, the resets and scan enter
+  from the north.
+- A channel's link pins lie in the middle of its south edge, its bank and
+  sequencer pins on its north edge.
+- Channels route on M2 to M6 with supply pins on M6; the top routes up to
+  M7 and crosses the channels on M7 only.
+- Power: followpin rails on M1 and M2, M5 and M6 straps in the channels, M7
+  to M9 straps at the top. Of the 3% drop limit, the top holds 2% and the
+  channel 1%, counting 4 mW for each SRAM.
+
+Clocking
+--------
+
+- ``rx_clk`` insertion at most 350 ps from the die pin. The lanes and their
+  clock are routed as one matched bundle, and the capture flops sit within
+  10 um of the channel pins on a short clock branch of their own, so that
+  each lane's data reaches its capture flop within 100 ps of its clock at SS
+  and FF.
+- ``core_clk`` insertion at most 595 ps from the die pin to every sink, with
+  skew at most 80 ps inside a channel and 100 ps over the block, SRAM clock
+  pins included. The top tree is built to the channels' pin latency, and the
+  SRAM clock pins hang on the register tree. The SRAM clocks may arrive up to
+  80 ps early, since their address and write paths have about 300 ps to
+  spare.
+- Bank read at SS, bank 3 to channel 0: 240 ps macro (218 ps and its 10%
+  typical-view derate), about 190 ps of repeated M6 wire over 460 um, four
+  logic levels at about 40 ps (two for the set select, two for the channel
+  select), 33 ps scan flop setup, 28 ps uncertainty and about 30 ps of
+  derate leave about 260 ps for skew and margin.
+- Flops and clock buffers are LVT or RVT. SLVT stays at most 28% of cells
+  at each level.
+- Hold is repaired at FF with 8 ps uncertainty and the macro pins' 50 ps
+  hold.
+
+Clock gates (``bdd_clock_gate``, on the kit's ICG cell) open while their
+domain is in reset, so that synchronous resets reach the registers behind
+them. Synchronizers (``bdd_sync``) and reset synchronizers
+(``bdd_reset_sync``) are plain two-flop chains: every reset asserts and
+deasserts on a clock edge of the domain that it clears.
+
+Verification
+------------
+
+- ``model/bdd_model.py`` implements this document. ``make cases`` writes the
+  frames, templates and expected records that the testbench reads from
+  ``tests/cases/``.
+- ``tb/bdd_tb.v`` tests the top through its ports, and with it every
+  channel where it stands. Its workload run sends patterns back to back and
+  prints ``FIGURE pattern_cycles N``.
