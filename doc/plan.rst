@@ -189,8 +189,16 @@ leave 16 bits, so ``sat16`` never acts in the FFT; it stays in the
 definition so that every input has a defined result.
 
 The map exponent ``e`` is the sum of the shifts applied by the 12 inverse
-passes. A map point with mantissa ``m`` has the value ``m 2^e``. Threshold
-and peak value are in these units.
+passes (the first of them comes from the level of ``HYB_SCALE``'s output).
+NMS and refinement read the last inverse pass's output without a shift, so
+its level is not used. A map point with mantissa ``m`` has the value
+``m 2^e``. Threshold and peak value are in these units.
+
+Note that ``rnd`` rounds halves up, so every shift adds a small positive
+bias, which the transforms collect in row 0 and column 0 of the map (up to
+about 260 counts after the forward and inverse transforms in the model's
+cases). It caused no false candidate in any case; rounding halves to even
+would remove it at the cost of a wider rounding stage.
 
 FFT passes
 ~~~~~~~~~~
@@ -209,7 +217,7 @@ along the transform, ``d`` the butterfly distance.
   the spectrum at frequency ``(bitrev6(r), bitrev6(c))``.
 - Inverse pass ``s`` (0 to 5, rows first, then columns) is decimation in
   time with ``d = 1 << s`` and ``k = (p mod d) << (5 - s)``:
-  ``t = cmul(b, conj w(k), 14)``, ``A = a + t``, ``B = a - t``, each part
+  ``t = cmul(b, (C(k), S(k)), 14)``, ``A = a + t``, ``B = a - t``, each part
   through ``sat16``. The output is in natural order.
 
 Neither direction divides by 64; the block exponent takes the growth.
@@ -250,14 +258,21 @@ quarter of rows ``32 (c >> 1)`` to ``+31`` and columns ``32 (c & 1)`` to
 wrap modulo 64. A point is a candidate when all of these hold:
 
 - ``m >= t``, where ``t = ceil(THRESHOLD / 2^e)`` (the sequencer sends ``t``
-  as ``seq_threshold``, 17 bits, so the test is exact);
+  as ``seq_threshold``, 17 bits, so the test is exact, and a negative ``m``
+  never passes);
 - ``m`` is greater than its neighbors at offsets (-1,-1), (-1,0), (-1,+1)
   and (0,-1);
 - ``m`` is not less than its neighbors at offsets (0,+1), (+1,-1), (+1,0)
   and (+1,+1).
 
 A plateau therefore gives exactly one candidate, and a peak on a quarter
-boundary is reported once, by the channel that owns the point. With each
+boundary is reported once, by the channel that owns the point. This follows
+the cluster finders of "A Fast Algorithm to Find Clusters for L2CPS"
+(section II, Algorithm), which combine clusters split at block edges, and of
+"Development of Clustering Algorithm for Pixel Detectors for FPGA" (section
+Algorithm), in which pixels that touch at a corner belong together: the halo
+gives every channel its neighbors' edge points, and the strict and non-strict
+comparisons settle ties without a combination step. With each
 candidate the channel sends two direction bits: ``row_up`` is
 ``m(r+1, c) > m(r-1, c)`` and ``col_up`` is ``m(r, c+1) > m(r, c-1)``.
 
@@ -293,7 +308,7 @@ channel forms the partial grid
 ``Z_c(u, v) = sum over its rows m of Dq(4 (r0 - m) + ou) W'(m, v)``, exact;
 for ``ou = 0`` only ``m = r0`` contributes, as ``16384 W'(r0, v)``. The top
 sums the four partial grids, ``Z = sum Z_c``, and takes the first largest
-``Z(u, v)`` in the order ``u`` major, ``v`` minor. The refined position is
+``Z(u, v)`` (signed) in the order ``u`` major, ``v`` minor. The refined position is
 ``row_q = (4 r0 + ou) mod 256`` and ``col_q = (4 c0 + ov) mod 256``. The
 record's value is the sorter's ``m`` at ``(r0, c0)``, not ``Z``.
 

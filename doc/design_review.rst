@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reviewers who
+had only the requirements and the plan and who worked concrete cases through
+it. Each finding below has its failing case, its severity, the fix now in
+the specification (or the reason for none) and the test or run that covers
+it. Test names are runs of ``tb/bdd_tb.v`` (``+test=NAME``) unless another
+file is named.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Asynchronous links and a set freed at an arbitrary time capture one
+       pattern from two probe positions; a long frame commits before its
+       length error is known.
+     - high
+     - Start and end tags through each link FIFO, verdict with the end tag,
+       at most 4,096 pixels forwarded, frame groups opened once for all four
+       links and committed only when all four ends are good.
+     - ``link_errors``; ``tests/link`` (short, long, marker disagreement);
+       ``tests/top_ctrl`` (group rules)
+   * - R2
+     - Offsets of 1/8 and 3/8 never sample the peak pixel, so a symmetric
+       peak reports a position set by rounding noise.
+     - medium
+     - Per axis offsets (-1/4, 0, +1/4, +1/2) or (-1/2, -1/4, 0, +1/4) by the
+       larger neighbor, positions in quarter pixels.
+     - ``offsets``; ``model/test_model.py``
+   * - R3
+     - A template reload under load mixes templates within a pattern; a
+       write with the core in reset hangs the bus; a threshold written
+       mid-pattern splits a pattern.
+     - high
+     - RUN bit, template writes only while halted and out of reset, whole
+       tiles from a staging register, ``apb_pslverr`` otherwise; threshold and
+       power shadowed at pattern start.
+     - ``template_regs``; ``tests/top_mem``
+   * - R4
+     - A half-pixel peak samples lower than a weaker integer peak but refines
+       higher, so records would not come out strongest first.
+     - medium
+     - Rank, order and value are the sorter's map value at the integer
+       peak; only the position is refined.
+     - ``rank``
+   * - R5
+     - A reset of one link domain alone corrupts the Gray pointers or
+       re-reads stale entries of the link FIFO.
+     - high
+     - Both FIFO sides and the tile writer held in reset by either domain's
+       reset; link down until the first start tag; overflow marks the frame
+       bad; minimum reset lengths in cycles of every clock.
+     - ``resets_alone``, ``resets_min``; ``tests/link``
+   * - R6
+     - A register behind a closed clock gate keeps its power-up value through
+       reset; ``pk_valid`` keeps it while ``core_clk`` is stopped.
+     - medium
+     - The clock gate opens while its domain is in reset; ``pk_valid`` and
+       ``apb_pready`` forced low by the raw reset.
+     - gate-level runs of the sign-off (random and all-ones starts); the
+       four-state reset simulation
+   * - R7
+     - A low threshold on a whitened map gives up to four candidates a cycle
+       into a sorter that takes one, so candidates are lost.
+     - medium
+     - ``cand_`` with valid and ready, NMS waits in its own channel, NMS and
+       sort budgeted at 1,100 cycles.
+     - ``lowthr``; ``tests/nms_refine``
+   * - R8
+     - Eight RVT gates after the macro miss the one-cycle bank read at SS by
+       up to 120 ps.
+     - high
+     - Four logic levels in the select tree, read trunks on M6, SRAM clocks
+       up to 80 ps early within the block skew.
+     - flat placed timing of the bank read, address and write paths
+   * - R9
+     - A 42 um crossbar band carries about 1,350 wires across a vertical cut
+       against 1,148 tracks after derate.
+     - high
+     - Read trunks over the SRAM row on M6; band sized from its cut count,
+       about 50 um.
+     - top global route overflow and congestion map;
+       ``scripts/check_floorplan.tcl`` (band height against cut count)
+   * - R10
+     - Separate hybrid multipliers would need about 7,500 cells against
+       3,500.
+     - medium
+     - The hybrid's multiplies run on the butterfly multipliers; the hybrid
+       phase takes 1,024 cycles.
+     - cell report by unit at the first synthesis
+   * - R11
+     - The locked cell ceilings, SRAM power and period were claimed too
+       loose.
+     - medium
+     - None: the ceiling is twice each estimate because synthesis settings
+       move the count by half; each SRAM counts at least 4 mW; 943 ps is not
+       slower than 1.06 GHz.
+     - the sign-off runs
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A link reset or a stopped ``rx_clk`` in mid-frame leaves a group
+       open, so the next frame's end completes it with a mixed frame, or
+       capture hangs.
+     - high
+     - A link reset marks its group bad, and every group closes 16,384
+       cycles after it opened; a restart within a frame marks it bad.
+     - ``link_errors``; ``tests/top_ctrl``
+   * - S2
+     - A start that finds no free set drops the frame, and a start of the
+       same frame on another link opens a second group, so one sensor frame
+       advances the frame number twice.
+     - high
+     - A group is opened and numbered at each frame's first start, whether
+       or not a set is free, and other links join it within 5 us; a restart
+       within 9.2 us of a link's previous start opens nothing.
+     - ``link_errors``; ``tests/top_ctrl``
+   * - S3
+     - A link reset through a synchronizer that clears asynchronously
+       changes core-side registers inside their setup window and breaks the
+       lockstep of the four channels.
+     - high
+     - Every reset synchronizer is two plain flops, so every reset asserts
+       and deasserts on a clock edge of the domain it clears; the core reset
+       is synchronized once at the top for all channels.
+     - ``resets_min``; ``tests/link``
+   * - S4
+     - A core reset makes ``apb_pready`` wait, against the rule that a
+       template write ends at once with an error, and a reset in mid-transfer
+       hangs the bus until ``presetn``.
+     - high
+     - ``apb_pready`` is generated in ``pclk`` only; a waiting access ends
+       with ``apb_pslverr`` when the synchronized core reset is seen; both
+       sides of every APB crossing are cleared by either reset.
+     - ``template_regs``; ``tests/top_mem``
+   * - S5
+     - 16-bit points without a scaling rule overflow at 8 counts per pixel,
+       and halving in every stage loses a low-dose pattern's peaks.
+     - high
+     - A block exponent for every pass, shared by the four channels through
+       the sequencer, with rounding and saturation defined; threshold and
+       peak value in units of the map exponent.
+     - ``boundary_lowdose_empty``; ``model/test_model.py``
+   * - S6
+     - Clearing RUN during a pattern lets the host load a template while the
+       pattern still reads it.
+     - high
+     - HALTED is RUN clear and no pattern in progress, synchronized to
+       ``pclk`` and readable; template writes are refused until then.
+     - ``template_regs``
