@@ -1,0 +1,71 @@
+// One SRAM bank: a macro for each frame set and the template, with the set select.
+module bdd_bank (
+  input          clk,
+  input  [3:0]   ce,         // by set code
+  input  [3:0]   we,
+  input  [31:0]  addr,
+  input  [127:0] wdata,      // frame sets
+  input  [127:0] tmpl_wdata,
+  output [127:0] rd_data
+);
+
+  wire [511:0] macro_rdata;
+  wire [3:0]   read_set;
+  wire         read;
+  wire [1:0]   read_code;
+  reg  [1:0]   set_q;
+
+  // MACROS
+  bdd_sram_256x128 u_sram0 (
+    .clk   (clk),
+    .ce    (ce[0]),
+    .we    (we[0]),
+    .addr  (addr[7:0]),
+    .wdata (wdata),
+    .rdata (macro_rdata[127:0])
+  );
+
+  bdd_sram_256x128 u_sram1 (
+    .clk   (clk),
+    .ce    (ce[1]),
+    .we    (we[1]),
+    .addr  (addr[15:8]),
+    .wdata (wdata),
+    .rdata (macro_rdata[255:128])
+  );
+
+  bdd_sram_256x128 u_sram2 (
+    .clk   (clk),
+    .ce    (ce[2]),
+    .we    (we[2]),
+    .addr  (addr[23:16]),
+    .wdata (wdata),
+    .rdata (macro_rdata[383:256])
+  );
+
+  bdd_sram_256x128 u_sram3 (
+    .clk   (clk),
+    .ce    (ce[3]),
+    .we    (we[3]),
+    .addr  (addr[31:24]),
+    .wdata (tmpl_wdata),
+    .rdata (macro_rdata[511:384])
+  );
+
+  // SET SELECT
+  assign read_set = ce & ~we;
+  assign read = |read_set;
+  assign read_code[0] = read_set[1] | read_set[3];
+  assign read_code[1] = read_set[2] | read_set[3];
+
+  always @(posedge clk) begin
+    if (read)
+      set_q <= read_code;
+  end
+
+  assign rd_data = ({128{set_q == 2'd0}} & macro_rdata[127:0])
+                 | ({128{set_q == 2'd1}} & macro_rdata[255:128])
+                 | ({128{set_q == 2'd2}} & macro_rdata[383:256])
+                 | ({128{set_q == 2'd3}} & macro_rdata[511:384]);
+
+endmodule
