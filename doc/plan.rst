@@ -135,7 +135,10 @@ different banks.
 Each set has a state: free, capture (armed or owned by a frame group), ready
 (a committed frame) or busy (frame or work set of the running pattern). At
 most one set is in capture. Whenever no set is in capture and one is free,
-that one is armed. A pattern starts when the sequencer is running, a set is
+that one is armed, unless a set is already ready and no other set would stay
+free: the pattern that takes the ready set needs a free one as its work set,
+so while RUN is clear at most one frame waits and later frames are dropped
+and counted. A pattern starts when the sequencer is running, a set is
 ready and a set is free: the ready set becomes F and the free set W. Both
 return to free when the pattern's last record has been accepted at the peak
 port. Three sets suffice because capture never waits for more than one
@@ -490,8 +493,9 @@ Frame groups
 The sequencer groups the four links' frames. The numbers below are in
 ``core_clk`` cycles.
 
-- A start tag from a link whose previous start is less than 9,728 cycles
-  (9.2 us) old is a restart: it marks the link's group bad and opens nothing.
+- A start tag from a link whose last accepted start (one that opened or
+  joined a group) is less than 9,728 cycles (9.2 us) old is a restart: it
+  marks the link's group bad and opens nothing.
 - Otherwise, if a group was opened less than 5,300 cycles (5 us) ago and the
   link has not joined it, the link joins it.
 - Otherwise the start opens a new group, which takes the next frame number.
@@ -606,6 +610,60 @@ domain is in reset, so that synchronous resets reach the registers behind
 them. Synchronizers (``bdd_sync``) and reset synchronizers
 (``bdd_reset_sync``) are plain two-flop chains: every reset asserts and
 deasserts on a clock edge of the domain that it clears.
+
+Channel port budgets
+--------------------
+
+The channel is hardened alone, so each of its core ports gets a budget
+taken from the top floorplan. Every budget counts from the mean clock
+arrival at the channel's registers, with the same 943 ps period and 28.3 ps
+setup uncertainty on both sides of the pin. The longest wire is bank 3 to
+channel 0, about 460 um of repeated M6 at about 190 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Budget (ps)
+     - Outside the channel
+   * - ``mem_rd_data``
+     - in
+     - 600
+     - macro 240 (218 and its 10% derate), wire 190, set and channel
+       selects 160 (four levels at 40)
+   * - ``mem_rd_*``, ``mem_wr_*``
+     - out
+     - 550
+     - bank select 90, wire 190, hold buffers at the macro pins 120, macro
+       setup 55, SRAM clock up to 80 early
+   * - ``seq_*``, ``cand_ready``, ``core_rst_n``
+     - in
+     - 300
+     - sequencer register 60, wire and fanout to four channels 240
+   * - ``seq_*``, ``cand_*``, ``ref_*``
+     - out
+     - 400
+     - wire to the band 150, two or three gates and the setup of the
+       receiving register
+   * - ``seq_channel``
+     - in
+     - 0
+     - tied at the top, so settled before any edge
+
+Inside the channel this leaves:
+
+- About 280 ps from the ``mem_rd_data`` pin into its port register. This
+  is enough for the pin's wire and one buffer, but for no logic.
+- About 360 ps from the clock to a ``mem_`` output pin. The request must
+  leave a register with at most a buffer after it.
+- About 600 ps for logic behind a ``seq_`` input and about 510 ps in front
+  of a ``seq_``, ``cand_`` or ``ref_`` output.
+
+The budgets are the input and output delays of
+``constraints/bdd_channel.func.sdc``, and the shift-mode file keeps the
+same figures at 10 ns. The link ports are timed against their pins instead,
+and the scan ports against their chain's clock.
 
 Verification
 ------------

@@ -1,0 +1,98 @@
+// Peak record assembly and the four-entry output queue.
+module bdd_peak_out (
+  input          clk,
+  input          rst_n,
+  input          red_valid,
+  input  [1:0]   red_u,
+  input  [1:0]   red_v,
+  input          rec_empty,
+  input  [15:0]  rec_frame,
+  input  [3:0]   rec_rank,
+  input          rec_last,
+  input  [5:0]   rec_exp,
+  input  [5:0]   rec_row,
+  input  [5:0]   rec_col,
+  input          rec_row_up,
+  input          rec_col_up,
+  input  [15:0]  rec_value,
+  output         po_full,
+  output         po_last_accepted,
+  output         pk_valid,
+  output [63:0]  pk_data,
+  input          pk_ready
+);
+
+  // RECORD
+  // Grid offsets in quarters are u - 1 when the direction bit is set and
+  // u - 2 otherwise, taken modulo 256 with the peak position.
+  wire [7:0]  row_offset;
+  wire [7:0]  col_offset;
+  wire [7:0]  row_quarter;
+  wire [7:0]  col_quarter;
+  wire [63:0] peak_record;
+  wire [63:0] empty_record;
+  wire [63:0] record;
+  wire        push;
+
+  assign row_offset   = {6'd0, red_u} + (rec_row_up ? 8'hff : 8'hfe);
+  assign col_offset   = {6'd0, red_v} + (rec_col_up ? 8'hff : 8'hfe);
+  assign row_quarter  = {rec_row, 2'b00} + row_offset;
+  assign col_quarter  = {rec_col, 2'b00} + col_offset;
+  assign peak_record  = {rec_frame, rec_rank, rec_last, 1'b0, rec_exp, 4'd0, row_quarter, col_quarter, rec_value};
+  assign empty_record = {rec_frame, 4'd0, 1'b1, 1'b1, 42'd0};
+  assign record       = rec_empty ? empty_record : peak_record;
+  assign push         = red_valid | rec_empty;
+
+  // QUEUE
+  reg  [63:0] entry [0:3];
+  reg  [2:0]  level;
+  reg         valid_q;
+  reg         full_q;
+  reg         last_accepted_q;
+  wire        pop;
+  wire [2:0]  level_after_pop;
+  wire [2:0]  level_next;
+
+  assign pop             = valid_q & pk_ready;
+  assign level_after_pop = level - {2'd0, pop};
+  assign level_next      = level_after_pop + {2'd0, push};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      level           <= 3'd0;
+      valid_q         <= 1'b0;
+      full_q          <= 1'b0;
+      last_accepted_q <= 1'b0;
+    end else begin
+      level           <= level_next;
+      valid_q         <= level_next != 3'd0;
+      full_q          <= level_next == 3'd4;
+      last_accepted_q <= pop & entry[0][43];
+    end
+  end
+
+  always @(posedge clk) begin : queue_shift
+    integer slot;
+
+    for (slot = 0; slot < 4; slot = slot + 1) begin
+      if (push && (level_after_pop == slot[2:0])) begin
+        entry[slot] <= record;
+      end else if (pop && (slot < 3)) begin
+        entry[slot] <= entry[slot+1];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!push || (level_after_pop != 3'd4))
+        else $error("bdd_peak_out: record pushed into a full queue");
+    end
+  end
+
+  assign po_full          = full_q;
+  assign po_last_accepted = last_accepted_q;
+  assign pk_valid         = valid_q;
+  assign pk_data          = entry[0];
+
+endmodule
