@@ -1,0 +1,2 @@
+read_db $::env(OPENROAD_DB)
+write_verilog $::env(OPENROAD_VERILOG)
