@@ -60,7 +60,7 @@ module bdd_nms (
   reg        active;
   reg        issuing;
   reg [1:0]  read_strip;
-  reg [4:0]  read_row;      // 0 to 17, tile row 16q-1 first
+  reg [4:0]  read_row;      // 0 to 17 from the halo row above the quarter
   reg [4:0]  read_col;      // relative to the quarter
   reg [2:0]  outstanding;
   reg        done_q;
@@ -334,15 +334,15 @@ module bdd_nms (
   end
 
   wire [18:0] chosen = result_above ? result_pend : result_top;
-  wire [5:0]  chosen_row = result_above ? {channel[1], result_place[7:4], 1'b1}
-                                        : {channel[1], result_place[3:0], 1'b0};
-  wire [5:0]  chosen_col = {channel[0], result_place[11:8], chosen[16]};
-  wire [29:0] result = {chosen[18:17], chosen[15:0], chosen_col, chosen_row};   // {row_up, col_up, value, col, row}
+  wire [4:0]  chosen_row = result_above ? {result_place[7:4], 1'b1} : {result_place[3:0], 1'b0};
+  wire [4:0]  chosen_col = {result_place[11:8], chosen[16]};
+  wire [27:0] result = {chosen[18:17], chosen[15:0], chosen_col, chosen_row};
 
   // CANDIDATE QUEUE
-  // Slot 0 drives the cand_ ports. Slots fill from 0 upwards and shift down on a pop.
+  // Slot 0 drives the cand_ ports. Slots fill from 0 upwards and shift down
+  // on a pop. Positions are kept within the quarter.
   reg [DEPTH-1:0] slot_valid;
-  reg [29:0]      slot [0:DEPTH-1];
+  reg [27:0]      slot [0:DEPTH-1];   // {row_up, col_up, value, col, row}
 
   wire pop  = slot_valid[0] & cand_ready;
   wire push = result_valid & result_found & advance;
@@ -373,11 +373,11 @@ module bdd_nms (
   end
 
   assign cand_valid  = slot_valid[0];
-  assign cand_row    = slot[0][5:0];
-  assign cand_col    = slot[0][11:6];
-  assign cand_value  = slot[0][27:12];
-  assign cand_col_up = slot[0][28];
-  assign cand_row_up = slot[0][29];
+  assign cand_row    = {channel[1], slot[0][4:0]};
+  assign cand_col    = {channel[0], slot[0][9:5]};
+  assign cand_value  = slot[0][25:10];
+  assign cand_col_up = slot[0][26];
+  assign cand_row_up = slot[0][27];
 
   // COMPLETION
   wire settled = result_valid & ~result_found & advance;

@@ -44,9 +44,9 @@ module bdd_refine #(
 
   // TILE READS
   // Tile row 8c+i is read in four groups of eight tiles, one group per
-  // bank. Reads in a group are four cycles apart and the next group starts
-  // one cycle later, so every read meets the rotating slot without waiting
-  // on the channel index.
+  // bank. Reads in a group are one burst apart, which keeps the slot phase,
+  // and the next group starts one cycle later on the next bank. No read
+  // waits for its slot, so the schedule is the same in every channel.
   reg        read_on;
   reg [2:0]  read_row;
   reg [4:0]  read_count;
