@@ -125,7 +125,11 @@ four quadrant pixels ``(2y, 2x)``, ``(2y, 2x+1)``, ``(2y+1, 2x)`` and
 ``(2y+1, 2x+1)``.
 
 After a link or core reset the link is down until it sees the marker low and
-then high: pixels of a frame already running are discarded.
+then high: pixels of a frame already running are discarded. A stopped
+``rx_clk`` in mid-frame leaves its group to the time-out, and an end tag
+that arrives after its group has closed is ignored. A group is accepted or
+refused once, at its first start tag. A link reset asserted while the
+link's group is open drops the group, even after that link's own end tag.
 
 Frames of the four links are grouped into one pattern as the plan's frame
 groups describe. Each group takes the next frame number, whether it is kept
@@ -250,7 +254,12 @@ nothing and a read returns 0.
      -
      - template point at TADDR, real part bits 15:0, imaginary part 31:16
 
-HALTED is RUN clear and no pattern in progress. CORE_RESET is the core
+HALTED is RUN clear and no pattern in progress; it reads 1 while the core
+is in reset. A write to a read-only register changes nothing and ends
+without an error; TDATA reads return 0. POWER compares the whole written
+value with 64. TADDR wraps from 4,095 to 0. CYCLES counts both the cycle in
+which the pattern takes its sets and the cycle in which its last record is
+accepted. CORE_RESET is the core
 domain's reset as seen in ``pclk``. The counters and HALTED are copied from
 ``core_clk`` to ``pclk`` continuously and may lag the core by up to 100 ns.
 THRESHOLD and POWER are copied into the core continuously and taken into the
@@ -269,10 +278,9 @@ Conflicts and their outcomes
 
    * - Case
      - Outcome
-   * - TDATA write while HALTED or CORE_RESET is not as required (HALTED 0 or
-       CORE_RESET 1)
-     - ends at once with ``apb_pslverr``; nothing is stored and TADDR does
-       not move
+   * - TDATA write while HALTED is 0 or CORE_RESET is 1
+     - ends with ``apb_pslverr`` and no wait state; nothing is stored and
+       TADDR does not move
    * - TDATA write while halted
      - stored in the staging tile, TADDR increments; the write of point 3
        sends the four staged points to the template macro as one tile
@@ -284,6 +292,15 @@ Conflicts and their outcomes
    * - CTRL write while a tile transfer is in progress
      - wait states until the transfer ends, so a pattern never starts before
        the last tile is in the template
+   * - CTRL write waiting on a tile transfer when the core reset asserts
+     - the write completes without an error once the transfer is abandoned;
+       TEMPLATE_LOST is set
+   * - frames while RUN is clear
+     - the first good frame waits as ready; later frames find no free set
+       and are dropped and counted
+   * - THRESHOLD or POWER written before RUN
+     - the copy into the core is in order with RUN only if 200 ns lie
+       between the writes; the host must leave that gap
    * - RUN cleared during a pattern
      - the pattern completes; no new pattern starts; HALTED rises after the
        last record is accepted
@@ -305,6 +322,9 @@ two-flop synchronizer in every domain that it clears, so it asserts and
 deasserts on clock edges there. Its clocks must run for its minimum length.
 No port accepts a transfer while the logic behind it is in reset:
 ``pk_valid`` is low, ``apb_pready`` is low, and link data are discarded.
+``pk_valid`` stays low until the first pattern after the reset produces a
+record. A link word is in the link FIFO from the rising ``rx_clk`` edge that
+writes it until about four ``core_clk`` cycles later.
 
 .. list-table::
    :header-rows: 1
