@@ -1061,6 +1061,7 @@ module bdd_tb;
     integer index;
     integer done;
     reg [63:0] spacing;
+    reg [63:0] last_spacing;
     reg [31:0] data;
     reg [31:0] frames;
     reg [31:0] drops;
@@ -1095,10 +1096,15 @@ module bdd_tb;
         fail($sformatf("pattern spacing %0d cycles is above %0d", spacing, PATTERN_LIMIT));
       ok($sformatf("pattern spacing %0d cycles", spacing));
 
+      // More patterns may have ended while the streams closed, and the status
+      // copy can lag by one pattern, so CYCLES is held to the larger of the
+      // last two spacings seen.
       reg_read(CYCLES, data);
-      if (data == 0 || data > pattern_end_cycle[patterns - 1] - pattern_end_cycle[patterns - 2])
-        fail($sformatf("CYCLES %0d against a spacing of %0d", data,
-                       pattern_end_cycle[patterns - 1] - pattern_end_cycle[patterns - 2]));
+      last_spacing = pattern_end_cycle[patterns_total - 1] - pattern_end_cycle[patterns_total - 2];
+      if (pattern_end_cycle[patterns_total - 2] - pattern_end_cycle[patterns_total - 3] > last_spacing)
+        last_spacing = pattern_end_cycle[patterns_total - 2] - pattern_end_cycle[patterns_total - 3];
+      if (data == 0 || data > last_spacing)
+        fail($sformatf("CYCLES %0d against a spacing of %0d", data, last_spacing));
       ok($sformatf("CYCLES %0d", data));
 
       // at most the running pattern and one ready set are still open

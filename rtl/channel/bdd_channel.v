@@ -254,6 +254,7 @@ module bdd_channel #(
 
   // NMS
   wire       nms_start;
+  wire       nms_rd_valid;
   wire       nms_rd_en;
   wire [1:0] nms_rd_bank;
   wire [7:0] nms_rd_addr;
@@ -270,7 +271,7 @@ module bdd_channel #(
     .rd_en       (nms_rd_en),
     .rd_bank     (nms_rd_bank),
     .rd_addr     (nms_rd_addr),
-    .rd_valid    (rd_valid),
+    .rd_valid    (nms_rd_valid),
     .rd_data     (rd_data),
     .cand_valid  (cand_valid),
     .cand_ready  (cand_ready),
@@ -284,6 +285,7 @@ module bdd_channel #(
 
   // REFINEMENT
   wire                      ref_start;
+  wire                      ref_rd_valid;
   wire                      ref_rd_en;
   wire [1:0]                ref_rd_bank;
   wire [7:0]                ref_rd_addr;
@@ -312,7 +314,7 @@ module bdd_channel #(
     .rd_en      (ref_rd_en),
     .rd_bank    (ref_rd_bank),
     .rd_addr    (ref_rd_addr),
-    .rd_valid   (rd_valid),
+    .rd_valid   (ref_rd_valid),
     .rd_data    (rd_data),
     .mul_valid  (ref_mul_valid),
     .mul_x      (ref_mul_x),
@@ -375,11 +377,13 @@ module bdd_channel #(
     .agu_bf_inverse (agu_bf_inverse),
     .agu_bf_shift   (agu_bf_shift),
     .nms_start      (nms_start),
+    .nms_rd_valid   (nms_rd_valid),
     .nms_rd_en      (nms_rd_en),
     .nms_rd_bank    (nms_rd_bank),
     .nms_rd_addr    (nms_rd_addr),
     .nms_done       (nms_done),
     .ref_start      (ref_start),
+    .ref_rd_valid   (ref_rd_valid),
     .ref_rd_en      (ref_rd_en),
     .ref_rd_bank    (ref_rd_bank),
     .ref_rd_addr    (ref_rd_addr),

@@ -54,6 +54,7 @@ module bdd_channel_ctrl #(
 
   // NMS
   output                       nms_start,
+  output                       nms_rd_valid,
   input                        nms_rd_en,
   input  [1:0]                 nms_rd_bank,
   input  [7:0]                 nms_rd_addr,
@@ -61,6 +62,7 @@ module bdd_channel_ctrl #(
 
   // REFINEMENT
   output                       ref_start,
+  output                       ref_rd_valid,
   input                        ref_rd_en,
   input  [1:0]                 ref_rd_bank,
   input  [7:0]                 ref_rd_addr,
@@ -266,6 +268,12 @@ module bdd_channel_ctrl #(
 
   assign rd_valid = hold_late ? skid_valid_q : data_valid_q;
   assign rd_data = hold_late ? skid_q : data_q;
+
+  // NMS and refinement treat every read strobe as their own, so each is
+  // given only the strobes of its own operation. Otherwise NMS finds
+  // candidates in pass and refinement data and offers them to the sorter.
+  assign nms_rd_valid = rd_valid & is_nms;
+  assign ref_rd_valid = rd_valid & is_refine;
 
   // WRITE PORT REGISTER
   reg         write_en_q;

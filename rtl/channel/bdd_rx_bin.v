@@ -31,11 +31,13 @@ module bdd_rx_bin (
   wire column_odd  = ~frame_begin & count_q[0];
   wire row_odd     = ~frame_begin & count_q[6];
 
-  // The marker is followed through reset, so a frame that begins as the
-  // reset ends is kept while one already running is still discarded.
+  // Marker samples taken in reset are not used, so the link arms on the
+  // first low marker after the reset. A frame whose first pixel reaches the
+  // pins in the first cycle after the reset pin rises is discarded, because
+  // the synchronized reset still holds the logic in that cycle.
   always @(posedge rx_clk) begin
     if (!rst_n) begin
-      armed_q    <= ~marker_rise;
+      armed_q    <= 1'b0;
       in_frame_q <= 1'b0;
     end else begin
       armed_q    <= armed_q | ~marker_rise;

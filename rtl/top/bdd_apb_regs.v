@@ -138,11 +138,14 @@ module bdd_apb_regs (
   end
 
   // The answer is prepared in the setup phase and relies on the access phase
-  // following at once.
+  // following at once. An access dropped by presetn leaves the response
+  // without its access phase for up to two cycles, so only a response that
+  // meets a new setup phase is an error here. bdd_top, which sees the pin,
+  // checks the rest.
   always @(posedge pclk) begin
     if (p_rst_n && pready_q) begin
-      assert (psel && penable)
-        else $error("bdd_apb_regs: response without an access phase");
+      assert (!psel || penable)
+        else $error("bdd_apb_regs: response in a setup phase");
     end
   end
 
@@ -225,9 +228,22 @@ module bdd_apb_regs (
   end
 
   // TEMPLATE LOST
-  // A refused tile is reported like one lost to a core reset.
+  // A refused tile is reported like one lost to a core reset. The
+  // acknowledge can fall in the same pclk cycle in which the core reset is
+  // seen, so a point 3 write that waited on the transfer and is then
+  // refused also counts as a lost tile.
+  reg tile_wait_q;                // point 3 write held by a transfer
+
+  always @(posedge pclk) begin
+    if (!p_rst_n)
+      tile_wait_q <= 1'b0;
+    else
+      tile_wait_q <= psel & tdata_store & tile_last & tile_busy;
+  end
+
   wire tile_lost = (core_reset_seen & tile_busy)
-                 | (tile_req_q & tile_ack_pclk & tile_error_q);
+                 | (tile_req_q & tile_ack_pclk & tile_error_q)
+                 | (respond & tdata_refused & tile_wait_q);
 
   always @(posedge pclk) begin
     if (!p_rst_n)

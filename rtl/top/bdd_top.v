@@ -595,4 +595,16 @@ module bdd_top (
 
   assign apb_pready = apb_ready & presetn;
 
+  // APB CHECK
+  // The register block answers from the setup phase, so its response must
+  // meet the access phase. When presetn asserts, the master drops the access
+  // at once, while the synchronized reset clears the response only two pclk
+  // edges later, so the check is made only while the pin is high.
+  always @(posedge pclk) begin
+    if (apb_reset_n && presetn && apb_ready) begin
+      assert (apb_psel && apb_penable)
+        else $error("bdd_top: APB response without an access phase");
+    end
+  end
+
 endmodule

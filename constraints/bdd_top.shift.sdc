@@ -1,0 +1,138 @@
+# CLOCKS
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+foreach link {0 1 2 3} {
+  create_clock -name rx_clk$link -period 10000 [get_ports rx_clk$link]
+}
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 300 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so it takes 10% both ways.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# MODE
+# Scan shift: every scan flop takes its scan input and every clock gate is
+# open.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set apb_outside [at_mean_arrival pclk]
+
+# LINKS
+# Centre-aligned DDR lanes, timed against the pin on both edges.
+foreach link {0 1 2 3} {
+  set lanes [get_ports "rx_data${link}\[*\] rx_frame$link"]
+  set_input_delay -clock rx_clk$link -max 800 $lanes
+  set_input_delay -clock rx_clk$link -min 450 $lanes
+  set_input_delay -clock rx_clk$link -clock_fall -max 800 -add_delay $lanes
+  set_input_delay -clock rx_clk$link -clock_fall -min 450 -add_delay $lanes
+}
+
+# PEAK PORT
+set_input_delay {*}$core_outside -max 425 [get_ports pk_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports pk_ready]
+set_output_delay {*}$core_outside -max 470 [get_ports {pk_valid pk_data[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {pk_valid pk_data[*]}]
+
+# APB
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb_outside -max 4000 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 4000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# SCAN PORTS
+# Chains 3c to 3c+2 belong to channel c, chains 12 to 14 to the top.
+foreach chain {0 1 3 4 6 7 9 10 12 13} {
+  set_input_delay {*}$core_outside -max 2000 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$core_outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$core_outside -max 2000 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$core_outside -min 0 [get_ports "scan_out\[$chain\]"]
+}
+foreach link {0 1 2 3} {
+  set chain [expr {3 * $link + 2}]
+  set_input_delay -clock rx_clk$link -max 2000 [get_ports "scan_in\[$chain\]"]
+  set_input_delay -clock rx_clk$link -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay -clock rx_clk$link -max 2000 [get_ports "scan_out\[$chain\]"]
+  set_output_delay -clock rx_clk$link -min 0 [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$apb_outside -max 2000 [get_ports {scan_in[14]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[14]}]
+set_output_delay {*}$apb_outside -max 2000 [get_ports {scan_out[14]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[14]}]
+
+# CORE RESET
+set core_reset_sync [get_pins u_core_reset_sync/stage1_q*/D]
+# core_rst_n is asynchronous. It reaches the core reset synchronizer and,
+# to quiet the peak port without a clock, the gate in front of pk_valid.
+# Both are bounded by the shift period.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports core_rst_n] -to $core_reset_sync
+set_max_delay -ignore_clock_latency 10000 -from [get_ports core_rst_n] -to [get_ports pk_valid]
+set_false_path -hold -from [get_ports core_rst_n]
+
+# APB RESET
+set apb_reset_sync [get_pins u_apb_reset_sync/stage1_q*/D]
+# presetn is asynchronous. It reaches the APB reset synchronizer and the
+# gate in front of apb_pready, bounded by the shift period.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn] -to $apb_reset_sync
+set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn] -to [get_ports apb_pready]
+set_false_path -hold -from [get_ports presetn]
+
+# LINK RESETS
+# Each rx_rst_n is asynchronous and goes straight to its channel, where it
+# meets only reset synchronizers. The bound is the shift period.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rx_rst_n0] -to [get_pins u_channel0/rx_rst_n]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rx_rst_n1] -to [get_pins u_channel1/rx_rst_n]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rx_rst_n2] -to [get_pins u_channel2/rx_rst_n]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rx_rst_n3] -to [get_pins u_channel3/rx_rst_n]
+set_false_path -hold -from [get_ports {rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
+
+# CHANNEL CORE RESETS INTO RX_CLK
+# Each channel synchronizes its core_rst_n pin once more into rx_clk. The
+# top's synchronized core reset is bounded there by the shift period.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -through [get_pins u_channel0/core_rst_n] -to [get_clocks rx_clk0]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -through [get_pins u_channel1/core_rst_n] -to [get_clocks rx_clk1]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -through [get_pins u_channel2/core_rst_n] -to [get_clocks rx_clk2]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -through [get_pins u_channel3/core_rst_n] -to [get_clocks rx_clk3]
+set_false_path -hold -from [get_clocks core_clk] -through [get_pins u_channel*/core_rst_n] -to [get_clocks rx_clk*]
+
+# APB CROSSING SYNCHRONIZERS
+set into_core [get_pins {u_apb/u_tile_req_sync/stage1_q*/D u_apb/u_cfg_req_sync/stage1_q*/D
+  u_apb/u_status_ack_sync/stage1_q*/D u_apb/u_apb_reset_core/stage1_q*/D}]
+set into_pclk [get_pins {u_apb/u_tile_ack_sync/stage1_q*/D u_apb/u_cfg_ack_sync/stage1_q*/D
+  u_apb/u_status_req_sync/stage1_q*/D u_apb/u_core_reset_pclk/stage1_q*/D}]
+# Request and acknowledge toggles and the crossing resets, into the first
+# stage of each synchronizer, bounded by the shift period.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks pclk] -to $into_core
+set_false_path -hold -from [get_clocks pclk] -to $into_core
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to $into_pclk
+set_false_path -hold -from [get_clocks core_clk] -to $into_pclk
+
+# APB COPY REGISTERS
+set core_copies [get_pins {u_apb/tmpl_bank_q*/D u_apb/tmpl_addr_q*/D u_apb/tmpl_data_q*/D
+  u_apb/cfg_run_q*/D u_apb/cfg_threshold_q*/D u_apb/cfg_power_q*/D}]
+set pclk_copies [get_pins {u_apb/halted_q*/D u_apb/frames_q*/D u_apb/drops_q*/D
+  u_apb/patterns_q*/D u_apb/cycles_q*/D u_apb/template_lost_q*/D}]
+# The template tile and the configuration are held in pclk registers while
+# the core loads them after its synchronized request. The status copy and
+# the tile's error flag are held in core_clk while pclk reads them after a
+# synchronized request or acknowledge. Each is bounded by the shift
+# period.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks pclk] -to $core_copies
+set_false_path -hold -from [get_clocks pclk] -to $core_copies
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to $pclk_copies
+set_false_path -hold -from [get_clocks core_clk] -to $pclk_copies

@@ -1,0 +1,56 @@
+# DESIGN
+export PLATFORM        = asap7
+export DESIGN_NAME     = bdd_channel
+export DESIGN_NICKNAME = bdd_channel
+
+BDD_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export BDD_ROOT
+export BDD_FLOW = $(BDD_ROOT)/flow
+
+export VERILOG_FILES = $(sort $(wildcard $(BDD_ROOT)/rtl/common/*.v)) \
+                       $(sort $(wildcard $(BDD_ROOT)/rtl/channel/*.v))
+export SDC_FILE      = $(BDD_ROOT)/constraints/bdd_channel.func.sdc
+export BDD_SDC_FILE  = $(SDC_FILE)
+export BDD_SCAN_FREE = 1
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# SYNTHESIS
+# The first flavour gives the flops and the clock buffers. Synthesis maps
+# to LVT and RVT only, and the repairs may swap in SLVT (flow.mk).
+export ASAP7_USE_VT            = LVT RVT SLVT
+export CORNER                  = WC
+export ABC_CLOCK_PERIOD_IN_PS  = 943
+export ADDER_MAP_FILE         :=
+export SYNTH_ARGS              = -noabc
+# Yosys-slang reads the RTL as the simulators do and drops assertions.
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# FLOORPLAN
+# The outline is derived from the scanned netlist's area in the PRE hook.
+export PRE_FLOORPLAN_TCL  = $(BDD_FLOW)/bdd_channel/outline.tcl
+export POST_FLOORPLAN_TCL = $(BDD_FLOW)/scan_swap.tcl
+export IO_CONSTRAINTS     = $(BDD_FLOW)/bdd_channel/pins.tcl
+export PDN_TCL            = $(BDD_FLOW)/bdd_channel/pdn.tcl
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M6
+export BDD_UTILIZATION    = 0.58
+export BDD_CHANNEL_WIDTH  = 100
+
+# PLACEMENT
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.66
+export PRE_GLOBAL_PLACE_TCL   = $(BDD_FLOW)/bdd_channel/capture.tcl
+export POST_GLOBAL_PLACE_TCL  = $(BDD_FLOW)/scan_stitch.tcl
+export BDD_SCAN_CHAINS        = $(BDD_FLOW)/bdd_channel/chains.tcl
+
+# CLOCK TREE
+export HOLD_SLACK_MARGIN      = 15
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(BDD_FLOW)/post_cts.tcl
+export CTS_BUF_DISTANCE       = 60

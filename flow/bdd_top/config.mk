@@ -1,0 +1,61 @@
+# DESIGN
+export PLATFORM        = asap7
+export DESIGN_NAME     = bdd_top
+export DESIGN_NICKNAME = bdd_top
+
+BDD_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export BDD_ROOT
+export BDD_FLOW = $(BDD_ROOT)/flow
+
+# The channel is a hard macro here: its placed abstract and timing views
+# stand in for its RTL.
+export VERILOG_FILES = $(sort $(wildcard $(BDD_ROOT)/rtl/common/*.v)) \
+                       $(sort $(wildcard $(BDD_ROOT)/rtl/top/*.v))
+export SDC_FILE      = $(BDD_ROOT)/constraints/bdd_top.func.sdc
+export BDD_SDC_FILE  = $(SDC_FILE)
+export BDD_SCAN_FREE = 1
+
+BDD_CHANNEL_VIEWS = $(BDD_ROOT)/build/bdd_channel/views
+BDD_SRAM          = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(BDD_CHANNEL_VIEWS)/bdd_channel.lef
+export ADDITIONAL_LIBS = $(BDD_SRAM) $(BDD_CHANNEL_VIEWS)/bdd_channel_slow.lib
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BDD_SRAM) $(BDD_CHANNEL_VIEWS)/bdd_channel_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BDD_SRAM) $(BDD_CHANNEL_VIEWS)/bdd_channel_fast.lib
+
+# SYNTHESIS
+export ASAP7_USE_VT            = LVT RVT SLVT
+export CORNER                  = WC
+export ABC_CLOCK_PERIOD_IN_PS  = 943
+export ADDER_MAP_FILE         :=
+export SYNTH_ARGS              = -noabc
+# Yosys-slang reads the RTL as the simulators do and drops assertions.
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# FLOORPLAN
+# The die follows from the channel row, the band's cut count and the SRAM
+# row, all worked out in the PRE hook. Our own script places the macros
+# before the pins, and flow.mk passes over the flow's macro placer.
+export PRE_FLOORPLAN_TCL   = $(BDD_FLOW)/bdd_top/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(BDD_FLOW)/bdd_top/post_floorplan.tcl
+export IO_CONSTRAINTS      = $(BDD_FLOW)/bdd_top/pins.tcl
+export PDN_TCL             = $(BDD_FLOW)/bdd_top/pdn.tcl
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# PLACEMENT
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.45
+export POST_GLOBAL_PLACE_TCL  = $(BDD_FLOW)/scan_stitch.tcl
+export BDD_SCAN_CHAINS        = $(BDD_FLOW)/bdd_top/chains.tcl
+
+# CLOCK TREE
+export HOLD_SLACK_MARGIN      = 15
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(BDD_FLOW)/post_cts.tcl

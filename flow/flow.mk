@@ -1,0 +1,175 @@
+# ORFS DRIVER
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS ?= $(or $(THREADS),8)
+FLOW_BUILD := $(CURDIR)/build
+
+# The platform sets its own list, so ours goes on the command line. DFFHQx4
+# and DFFLQx4 have no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+
+# SLVT is kept out of synthesis and left to the timing repairs, which swap
+# it in only where a path needs it. Mapped freely, it took a third of the
+# channel's cells, above the 28% limit.
+FLOW_SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+export STAGE_SETTINGS := $(FLOW_SYNTH_DONT_USE)
+
+# $(call orfs,LEVEL[,DONT_USE]) runs the flow's make for one level in its
+# own work tree.
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(FLOW_BUILD)/flow/$(1) \
+  BDD_ROOT=$(CURDIR) \
+  NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS='$(or $(2),$(FLOW_DONT_USE))'
+
+orfs_results = build/flow/$(1)/results/asap7/$(1)/base
+orfs_reports = build/flow/$(1)/reports/asap7/$(1)/base
+
+# $(call orfs_run,LEVEL,SCRIPT,DATABASE,LOG) runs one of our scripts on a
+# database with the level's flow settings.
+orfs_run = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) BDD_CHECK_DB=$(CURDIR)/$(3) \
+  RUN_LOG_NAME_STEM=$(4)
+
+.PHONY: FORCE channel-synth channel-floorplan channel-global-place channel-place channel-views \
+        channel-ci channel-check top-synth top-floorplan top-global-place top-place top-ci \
+        top-check cells-by-unit
+
+FORCE:
+
+# CHANNEL
+CHANNEL := build/bdd_channel
+CHANNEL_RESULTS := $(call orfs_results,bdd_channel)
+CHANNEL_REPORTS := $(call orfs_reports,bdd_channel)
+CHANNEL_RTL := $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/channel/*.v))
+CHANNEL_SDC := constraints/bdd_channel.func.sdc constraints/bdd_channel.shift.sdc
+CHANNEL_CONFIG := flow/bdd_channel/config.mk
+
+channel-synth: $(CHANNEL)/synth.v
+channel-floorplan: $(CHANNEL)/floorplan.odb
+channel-global-place: $(CHANNEL)/global_place.odb
+channel-place: $(CHANNEL)/place.odb
+channel-views: $(CHANNEL)/views/bdd_channel.lef
+
+# The SDC enters at the floorplan stage, so that a change of constraints
+# does not repeat synthesis.
+$(CHANNEL)/synth.key: FORCE
+	@flow/stage_key $@ $(CHANNEL_CONFIG) DESIGN,SYNTHESIS $(CHANNEL_RTL)
+
+$(CHANNEL)/synth.v: $(CHANNEL)/synth.key
+	$(call orfs,bdd_channel,$(FLOW_SYNTH_DONT_USE)) do-yosys-canonicalize do-yosys
+	cp $(CHANNEL_REPORTS)/synth_stat.txt $(CHANNEL)/synth_stat.txt
+	cp $(CHANNEL_RESULTS)/1_2_yosys.v $@
+
+$(CHANNEL)/floorplan.key: $(CHANNEL)/synth.v FORCE
+	@flow/stage_key $@ $(CHANNEL_CONFIG) DESIGN,FLOORPLAN $(CHANNEL)/synth.v $(CHANNEL_SDC) \
+	  flow/scan_cells.tcl flow/scan_swap.tcl flow/edge_pins.tcl \
+	  flow/bdd_channel/outline.tcl flow/bdd_channel/pins.tcl flow/bdd_channel/pdn.tcl
+
+$(CHANNEL)/floorplan.odb: $(CHANNEL)/floorplan.key
+	cp constraints/bdd_channel.func.sdc $(CHANNEL_RESULTS)/1_2_yosys.sdc
+	$(call orfs,bdd_channel) do-1_synth do-floorplan
+	cp $(CHANNEL_REPORTS)/outline.rpt $(CHANNEL)/outline.rpt
+	cp $(CHANNEL_RESULTS)/2_floorplan.odb $@
+
+$(CHANNEL)/global_place.key: $(CHANNEL)/floorplan.odb FORCE
+	@flow/stage_key $@ $(CHANNEL_CONFIG) DESIGN,PLACEMENT $(CHANNEL)/floorplan.odb \
+	  flow/clock_root.tcl flow/scan_stitch.tcl flow/bdd_channel/chains.tcl flow/bdd_channel/capture.tcl
+
+$(CHANNEL)/global_place.odb: $(CHANNEL)/global_place.key
+	$(call orfs,bdd_channel) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(CHANNEL_REPORTS)/scan_chains.txt $(CHANNEL)/scan_chains.txt
+	cp $(CHANNEL_RESULTS)/3_3_place_gp.odb $@
+
+$(CHANNEL)/place.key: $(CHANNEL)/global_place.odb FORCE
+	@flow/stage_key $@ $(CHANNEL_CONFIG) DESIGN,PLACEMENT $(CHANNEL)/global_place.odb
+
+$(CHANNEL)/place.odb: $(CHANNEL)/place.key
+	$(call orfs,bdd_channel) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(CHANNEL_RESULTS)/3_place.odb $@
+
+# Timing views and abstract of the placed channel, one corner a session.
+# The top may start from these before the channel is routed.
+$(CHANNEL)/views.key: $(CHANNEL)/place.odb FORCE
+	@flow/stage_key $@ $(CHANNEL_CONFIG) DESIGN $(CHANNEL)/place.odb flow/write_views.tcl \
+	  constraints/bdd_channel.func.sdc
+
+$(CHANNEL)/views/bdd_channel.lef: $(CHANNEL)/views.key
+	$(call orfs_run,bdd_channel,flow/write_views.tcl,$(CHANNEL)/place.odb,views_slow) \
+	  BDD_VIEW_CORNER=slow BDD_VIEWS_DIR=$(CURDIR)/$(CHANNEL)/views
+	$(call orfs_run,bdd_channel,flow/write_views.tcl,$(CHANNEL)/place.odb,views_fast) \
+	  BDD_VIEW_CORNER=fast BDD_VIEWS_DIR=$(CURDIR)/$(CHANNEL)/views
+
+# What CI holds the globally placed channel to: constraints, supplies and
+# macros, then the floorplan and scan targets.
+channel-ci: $(CHANNEL)/global_place.odb
+	$(call orfs_run,bdd_channel,flow/ci_checks.tcl,$(CHANNEL)/global_place.odb,ci_checks)
+	$(call orfs_run,bdd_channel,scripts/check_floorplan.tcl,$(CHANNEL)/global_place.odb,check_floorplan)
+
+channel-check: $(CHANNEL)/place.odb
+	$(call orfs_run,bdd_channel,scripts/check_floorplan.tcl,$(CHANNEL)/place.odb,check_floorplan)
+
+# TOP
+TOP := build/bdd_top
+TOP_RESULTS := $(call orfs_results,bdd_top)
+TOP_REPORTS := $(call orfs_reports,bdd_top)
+TOP_RTL := $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/top/*.v)) rtl/channel/bdd_channel.v
+TOP_SDC := constraints/bdd_top.func.sdc constraints/bdd_top.shift.sdc
+TOP_CONFIG := flow/bdd_top/config.mk
+CHANNEL_VIEWS := $(CHANNEL)/views/bdd_channel.lef $(CHANNEL)/views/bdd_channel_slow.lib \
+                 $(CHANNEL)/views/bdd_channel_fast.lib
+
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-global-place: $(TOP)/global_place.odb
+top-place: $(TOP)/place.odb
+
+$(TOP)/synth.key: FORCE
+	@flow/stage_key $@ $(TOP_CONFIG) DESIGN,SYNTHESIS $(TOP_RTL)
+
+# The channel is a black box here, taken from its Liberty view.
+$(TOP)/synth.v: $(TOP)/synth.key | $(CHANNEL)/views/bdd_channel.lef
+	$(call orfs,bdd_top,$(FLOW_SYNTH_DONT_USE)) do-yosys-canonicalize do-yosys
+	cp $(TOP_REPORTS)/synth_stat.txt $(TOP)/synth_stat.txt
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
+
+$(TOP)/floorplan.key: $(TOP)/synth.v FORCE | $(CHANNEL)/views/bdd_channel.lef
+	@flow/stage_key $@ $(TOP_CONFIG) DESIGN,FLOORPLAN $(TOP)/synth.v $(TOP_SDC) $(CHANNEL_VIEWS) \
+	  flow/scan_cells.tcl flow/scan_swap.tcl flow/edge_pins.tcl flow/bdd_top/geometry.tcl \
+	  flow/bdd_top/floorplan.tcl flow/bdd_top/post_floorplan.tcl flow/bdd_top/macros.tcl flow/bdd_top/order.tcl \
+	  flow/bdd_top/pins.tcl flow/bdd_top/pdn.tcl
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.key
+	cp constraints/bdd_top.func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call orfs,bdd_top) do-1_synth do-2_1_floorplan
+	cp $(TOP_RESULTS)/2_1_floorplan.odb $(TOP_RESULTS)/2_2_floorplan_macro.odb
+	$(call orfs,bdd_top) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	cp $(TOP_REPORTS)/outline.rpt $(TOP)/outline.rpt
+	cp $(TOP_RESULTS)/2_floorplan.odb $@
+
+$(TOP)/global_place.key: $(TOP)/floorplan.odb FORCE
+	@flow/stage_key $@ $(TOP_CONFIG) DESIGN,PLACEMENT $(TOP)/floorplan.odb \
+	  flow/clock_root.tcl flow/scan_stitch.tcl flow/bdd_top/chains.tcl
+
+$(TOP)/global_place.odb: $(TOP)/global_place.key
+	$(call orfs,bdd_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $(TOP_REPORTS)/scan_chains.txt $(TOP)/scan_chains.txt
+	cp $(TOP_RESULTS)/3_3_place_gp.odb $@
+
+$(TOP)/place.key: $(TOP)/global_place.odb FORCE
+	@flow/stage_key $@ $(TOP_CONFIG) DESIGN,PLACEMENT $(TOP)/global_place.odb
+
+$(TOP)/place.odb: $(TOP)/place.key
+	$(call orfs,bdd_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	cp $(TOP_RESULTS)/3_place.odb $@
+
+top-ci: $(TOP)/global_place.odb
+	$(call orfs_run,bdd_top,flow/ci_checks.tcl,$(TOP)/global_place.odb,ci_checks)
+	$(call orfs_run,bdd_top,scripts/check_floorplan.tcl,$(TOP)/global_place.odb,check_floorplan)
+
+top-check: $(TOP)/place.odb
+	$(call orfs_run,bdd_top,scripts/check_floorplan.tcl,$(TOP)/place.odb,check_floorplan)
+
+# REPORTS
+cells-by-unit: $(CHANNEL)/synth.v
+	$(or $(PYTHON),python3) scripts/cells_by_unit $(CHANNEL)/synth.v $(wildcard $(TOP)/synth.v)
