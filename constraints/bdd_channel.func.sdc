@@ -53,8 +53,9 @@ set commands [get_ports {core_rst_n seq_start seq_op[*] seq_pass[*] seq_shift[*]
 set_input_delay {*}$outside -max 300 $commands
 set_input_delay {*}$outside -min 0 $commands
 # seq_channel is tied to the channel's index at the top, so it has settled
-# long before any clock edge.
-set_input_delay {*}$outside 0 [get_ports {seq_channel[*]}]
+# long before any clock edge; a token 50 ps stands for the tie cell.
+set_input_delay {*}$outside -max 50 [get_ports {seq_channel[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {seq_channel[*]}]
 
 set results [get_ports {seq_done seq_scale[*] seq_cap_req seq_frame_* seq_link_reset cand_valid \
   cand_row[*] cand_col[*] cand_value[*] cand_row_up cand_col_up ref_*}]

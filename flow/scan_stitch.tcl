@@ -74,7 +74,7 @@ foreach root [dict keys $domains] {
   set kept {}
   foreach inst [dict get $domains $root] {
     if {[synchronizer_first $inst]} {
-      set second [$block findInst [string map {stage1_q stage2_q} [$inst getName]]]
+      set second [synchronizer_second $inst]
       if {$second eq "NULL"} {
         utl::error FLW 922 "No second stage for [$inst getName]"
       }

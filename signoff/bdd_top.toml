@@ -23,3 +23,71 @@ name = "bdd_channel"
 lef = "build/bdd_channel/views/bdd_channel.lef"
 gds = "build/bdd_channel/views/bdd_channel.gds"
 lib = { slow = "build/bdd_channel/views/bdd_channel_slow.lib", fast = "build/bdd_channel/views/bdd_channel_fast.lib", typical = "build/bdd_channel/views/bdd_channel_typ.lib" }
+
+# Scan ports: idle in func, timed against their chain's clock.
+[[timing.port]]
+name = "scan_in[14]"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out[14]"
+modes = ["func"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_in[2]"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_in[5]"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_in[8]"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_in[11]"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out[2]"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out[5]"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out[8]"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_out[11]"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.19]
+output_ns = [0.0, 0.19]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
