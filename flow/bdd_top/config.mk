@@ -30,8 +30,6 @@ export CORNER                  = WC
 export ABC_CLOCK_PERIOD_IN_PS  = 943
 export ADDER_MAP_FILE         :=
 export SYNTH_ARGS              = -noabc
-# Yosys-slang reads the RTL as the simulators do and drops assertions.
-export SYNTH_HDL_FRONTEND      = slang
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
