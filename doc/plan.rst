@@ -547,6 +547,25 @@ The limit is 46,000. With one butterfly the FFT and hybrid phases double and
 the refinement takes twice as long per peak, about 70,000 in all, so the
 channel keeps two.
 
+The RTL as built needs fewer cycles than the budget: each FFT pass takes 272
+to 275 cycles, each hybrid pass about 530, NMS 422 to 425 and the
+refinement 1,169 per peak. The workload run of the testbench measures
+28,401 cycles between patterns, capture stalls included.
+
+Size at the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first hierarchical synthesis (run channel-7) gave 46,774 cells for the
+channel against the estimate of 26,000, and 23,440 for the top's own logic
+(top-trial) against 17,000. The two butterflies (18,582 cells), the AGU
+(4,933) and the refinement (7,845) carry most of the difference; about half
+of the channel's area is flops, since every processing register holds on a
+stall and ASAP7 has no enable flop. We keep ``BUTTERFLIES`` at 2. With one
+butterfly the channel would lose about 9,300 cells, but the passes would
+take about 15,300 cycles and the refinement 2,266 cycles a peak, so a
+pattern would need about 51,000 cycles against the limit of 46,000. Both
+levels stay under the specification's cell ceilings (52,000 and 34,000).
+
 Floorplan
 ---------
 
