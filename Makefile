@@ -57,7 +57,7 @@ ci-steps:
 	scripts/ci_step top-synth $(MAKE) --no-print-directory top-synth
 	scripts/ci_step early-top $(SIGNOFF) run signoff/bdd_top.toml -j $(THREADS) --early build/bdd_top/synth.v --out build/signoff/ci_early_top
 
-CI_FUNCTION ?= lock,design,bench
+CI_FUNCTION ?= lock,design,bench,mutants
 
 -include flow/flow.mk
 -include scripts/reset_xcheck/reset_xcheck.mk scripts/scan_flush/scan_flush.mk
