@@ -99,6 +99,8 @@ $(CHANNEL)/views/bdd_channel.lef: $(CHANNEL)/views.key
 	  BDD_VIEW_CORNER=slow BDD_VIEWS_DIR=$(CURDIR)/$(CHANNEL)/views
 	$(call orfs_run,bdd_channel,flow/write_views.tcl,$(CHANNEL)/place.odb,views_fast) \
 	  BDD_VIEW_CORNER=fast BDD_VIEWS_DIR=$(CURDIR)/$(CHANNEL)/views
+	$(call orfs_run,bdd_channel,flow/write_views.tcl,$(CHANNEL)/place.odb,views_typ) \
+	  BDD_VIEW_CORNER=typ BDD_VIEWS_DIR=$(CURDIR)/$(CHANNEL)/views
 
 # What CI holds the globally placed channel to: constraints, supplies and
 # macros, then the floorplan and scan targets.

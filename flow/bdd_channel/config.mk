@@ -16,6 +16,7 @@ export BDD_SCAN_FREE = 1
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYP_LIB_FILES  = $(TC_NLDM_LIB_FILES)
 
 # SYNTHESIS
 # The first flavour gives the flops and the clock buffers. Synthesis maps
