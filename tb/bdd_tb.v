@@ -1196,17 +1196,19 @@ module bdd_tb;
       join
       wait_patterns(1, 60.0);
 
-      // a frame on link 2 alone, starting in the first cycle after its reset, opens nothing
-      rx_rst_n[2] = 0;
-      #(100);
-      @(posedge rx_clk[2]);
-      #(0.3);
-      rx_rst_n[2] = 1;
-      next_length[2] = 256;
-      send_link(2, frame_base(0, short(2), 2));
-      #(300);
-      expect_reg(FRAMES, group + 1, "FRAMES after a frame that starts as link 2 leaves reset");
-      ok("frame starting in the first cycle after an rx reset was discarded");
+      // a frame on one link alone, starting in the first cycle after its reset, opens nothing
+      for (link_index = 0; link_index < 4; link_index = link_index + 1) begin
+        rx_rst_n[link_index] = 0;
+        #(100);
+        @(posedge rx_clk[link_index]);
+        #(0.3);
+        rx_rst_n[link_index] = 1;
+        next_length[link_index] = 256;
+        send_link(link_index, frame_base(0, short(2), link_index));
+        #(300);
+        expect_reg(FRAMES, group + 1, $sformatf("FRAMES after a frame that starts as link %0d leaves reset", link_index));
+      end
+      ok("frames starting in the first cycle after an rx reset were discarded");
       wait_group_timeout(group);
       expect_reg(DROPS, 1, "DROPS after one group with four rx resets");
       ok("group with rx resets dropped once");

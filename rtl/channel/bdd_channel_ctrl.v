@@ -13,12 +13,31 @@ module bdd_channel_ctrl #(
   input  [1:0]                 seq_shift,
   input  [1:0]                 seq_src_set,
   input  [1:0]                 seq_dst_set,
+  input  [6:0]                 seq_power,
+  input  [16:0]                seq_threshold,
+  input  [5:0]                 seq_peak_row,
+  input  [5:0]                 seq_peak_col,
+  input                        seq_peak_row_up,
+  input                        seq_peak_col_up,
   input                        seq_stall,
   output                       seq_done,
   output [1:0]                 seq_scale,
 
+  // OPERATION FIELDS
+  output [6:0]                 op_power,
+  output [16:0]                op_threshold,
+  output [5:0]                 op_peak_row,
+  output [5:0]                 op_peak_col,
+  output                       op_peak_row_up,
+  output                       op_peak_col_up,
+
   // SHARED TIMING
-  output                       hold,
+  output                       hold_link,
+  output                       hold_agu,
+  output                       hold_hybrid,
+  output [BUTTERFLIES-1:0]     hold_butterfly,
+  output                       hold_nms,
+  output                       hold_refine,
   output [1:0]                 cap_cnt,
   output [1:0]                 rd_slot,
   output                       rd_valid,
@@ -89,11 +108,11 @@ module bdd_channel_ctrl #(
   input  [33*BUTTERFLIES-1:0]  bf_prod_im,
 
   // LINK
-  input                        link_wr_en,
-  input  [1:0]                 link_wr_set,
-  input  [1:0]                 link_wr_bank,
-  input  [7:0]                 link_wr_addr,
-  input  [127:0]               link_wr_data,
+  input                        link_next_en,
+  input  [1:0]                 link_next_set,
+  input  [1:0]                 link_next_bank,
+  input  [7:0]                 link_next_addr,
+  input  [127:0]               link_next_data,
 
   // BANK PORTS
   output                       mem_rd_en,
@@ -136,8 +155,66 @@ module bdd_channel_ctrl #(
     end
   end
 
-  assign hold = hold_q;
   assign cap_cnt = capture_count;
+
+  // HOLD COPIES
+  // One copy per unit, and more for the wide register groups here, to keep
+  // the fanout of each below a few hundred enables. The keep attributes stop
+  // synthesis from merging the equal flops back into one.
+  (* keep *) reg                   hold_link_q;
+  (* keep *) reg                   hold_agu_q;
+  (* keep *) reg                   hold_hybrid_q;
+  (* keep *) reg                   hold_nms_q;
+  (* keep *) reg                   hold_refine_q;
+  (* keep *) reg                   hold_read_q;     // read port and skid
+  (* keep *) reg                   hold_write_q;    // processing write register
+
+  (* keep *)
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      hold_link_q <= 1'b0;
+      hold_agu_q <= 1'b0;
+      hold_hybrid_q <= 1'b0;
+      hold_nms_q <= 1'b0;
+      hold_refine_q <= 1'b0;
+      hold_read_q <= 1'b0;
+      hold_write_q <= 1'b0;
+    end else begin
+      hold_link_q <= seq_stall;
+      hold_agu_q <= seq_stall;
+      hold_hybrid_q <= seq_stall;
+      hold_nms_q <= seq_stall;
+      hold_refine_q <= seq_stall;
+      hold_read_q <= seq_stall;
+      hold_write_q <= seq_stall;
+    end
+  end
+
+  assign hold_link = hold_link_q;
+  assign hold_agu = hold_agu_q;
+  assign hold_hybrid = hold_hybrid_q;
+  assign hold_nms = hold_nms_q;
+  assign hold_refine = hold_refine_q;
+
+  // A vector of equal flops is merged in spite of keep, so every butterfly
+  // copy is a scalar of its own.
+  genvar copy;
+  generate
+    for (copy = 0; copy < BUTTERFLIES; copy = copy + 1) begin : g_butterfly_hold
+      (* keep *) reg copy_q;
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          copy_q <= 1'b0;
+        end else begin
+          copy_q <= seq_stall;
+        end
+      end
+
+      assign hold_butterfly[copy] = copy_q;
+    end
+  endgenerate
 
   // A request presented now sits in the port register in the next
   // advancing cycle, which owns slot channel + count + 1.
@@ -161,6 +238,31 @@ module bdd_channel_ctrl #(
       dst_q <= seq_dst_set;
     end
   end
+
+  reg [6:0]  power_q;
+  reg [16:0] threshold_q;
+  reg [5:0]  peak_row_q;
+  reg [5:0]  peak_col_q;
+  reg        peak_row_up_q;
+  reg        peak_col_up_q;
+
+  always @(posedge clk) begin
+    if (seq_start) begin
+      power_q <= seq_power;
+      threshold_q <= seq_threshold;
+      peak_row_q <= seq_peak_row;
+      peak_col_q <= seq_peak_col;
+      peak_row_up_q <= seq_peak_row_up;
+      peak_col_up_q <= seq_peak_col_up;
+    end
+  end
+
+  assign op_power = power_q;
+  assign op_threshold = threshold_q;
+  assign op_peak_row = peak_row_q;
+  assign op_peak_col = peak_col_q;
+  assign op_peak_row_up = peak_row_up_q;
+  assign op_peak_col_up = peak_col_up_q;
 
   wire is_nms = (op_q == OP_NMS);
   wire is_refine = (op_q == OP_REFINE);
@@ -187,27 +289,40 @@ module bdd_channel_ctrl #(
   assign agu_dst_set = dst_q;
 
   // READ PORT REGISTER
+  // The port copy of the enable is cleared one cycle ahead from seq_stall,
+  // so that mem_rd_en leaves a flop. read_en_q keeps the request through the
+  // hold.
   reg       read_en_q;
+  reg       read_port_en_q;
   reg [1:0] read_set_q;
   reg [1:0] read_bank_q;
   reg [7:0] read_addr_q;
+  reg       read_en_next;
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      read_en_q <= 1'b0;
-    end else if (!hold_q) begin
-      if (is_nms) begin
-        read_en_q <= nms_rd_en;
-      end else if (is_refine) begin
-        read_en_q <= ref_rd_en;
-      end else begin
-        read_en_q <= agu_rd_en;
-      end
+  always @(*) begin
+    if (hold_read_q) begin
+      read_en_next = read_en_q;
+    end else if (is_nms) begin
+      read_en_next = nms_rd_en;
+    end else if (is_refine) begin
+      read_en_next = ref_rd_en;
+    end else begin
+      read_en_next = agu_rd_en;
     end
   end
 
   always @(posedge clk) begin
-    if (!hold_q) begin
+    if (!rst_n) begin
+      read_en_q <= 1'b0;
+      read_port_en_q <= 1'b0;
+    end else begin
+      read_en_q <= read_en_next;
+      read_port_en_q <= read_en_next & ~seq_stall;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!hold_read_q) begin
       if (is_nms) begin
         read_set_q <= src_q;
         read_bank_q <= nms_rd_bank;
@@ -224,7 +339,7 @@ module bdd_channel_ctrl #(
     end
   end
 
-  assign mem_rd_en = read_en_q & ~hold_q;
+  assign mem_rd_en = read_port_en_q;
   assign mem_rd_set = read_set_q;
   assign mem_rd_bank = read_bank_q;
   assign mem_rd_addr = read_addr_q;
@@ -248,7 +363,7 @@ module bdd_channel_ctrl #(
       if (!hold_late) begin
         data_valid_q <= issued_q;
       end
-      if (hold_q) begin
+      if (hold_read_q) begin
         skid_valid_q <= data_valid_q;
       end
     end
@@ -261,7 +376,7 @@ module bdd_channel_ctrl #(
   end
 
   always @(posedge clk) begin
-    if (hold_q) begin
+    if (hold_read_q) begin
       skid_q <= data_q;
     end
   end
@@ -275,7 +390,7 @@ module bdd_channel_ctrl #(
   assign nms_rd_valid = rd_valid & is_nms;
   assign ref_rd_valid = rd_valid & is_refine;
 
-  // WRITE PORT REGISTER
+  // PROCESSING WRITE REGISTER
   reg         write_en_q;
   reg         write_last_q;
   reg [1:0]   write_set_q;
@@ -283,30 +398,67 @@ module bdd_channel_ctrl #(
   reg [7:0]   write_addr_q;
   reg [127:0] write_data_q;
 
+  wire         write_en_next = hold_write_q ? write_en_q : (agu_wr_en & is_pass);
+  wire [1:0]   write_set_next = hold_write_q ? write_set_q : agu_wr_set;
+  wire [1:0]   write_bank_next = hold_write_q ? write_bank_q : agu_wr_bank;
+  wire [7:0]   write_addr_next = hold_write_q ? write_addr_q : agu_wr_addr;
+  wire [127:0] write_data_next = hold_write_q ? write_data_q : agu_wr_data;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       write_en_q <= 1'b0;
       write_last_q <= 1'b0;
-    end else if (!hold_q) begin
+    end else if (!hold_write_q) begin
       write_en_q <= agu_wr_en & is_pass;
       write_last_q <= agu_wr_last;
     end
   end
 
   always @(posedge clk) begin
-    if (!hold_q) begin
-      write_set_q <= agu_wr_set;
-      write_bank_q <= agu_wr_bank;
-      write_addr_q <= agu_wr_addr;
-      write_data_q <= agu_wr_data;
+    write_set_q <= write_set_next;
+    write_bank_q <= write_bank_next;
+    write_addr_q <= write_addr_next;
+    write_data_q <= write_data_next;
+  end
+
+  // WRITE PORT REGISTER
+  // Loaded at the edge before a hold cycle with the capture word of that
+  // cycle, and otherwise with the processing write. The processing write
+  // register keeps its word through the hold, so the word reaches the port
+  // one cycle later.
+  reg         port_en_q;
+  reg [1:0]   port_set_q;
+  reg [1:0]   port_bank_q;
+  reg [7:0]   port_addr_q;
+  reg [127:0] port_data_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      port_en_q <= 1'b0;
+    end else begin
+      port_en_q <= seq_stall ? link_next_en : write_en_next;
     end
   end
 
-  assign mem_wr_en = hold_q ? link_wr_en : write_en_q;
-  assign mem_wr_set = hold_q ? link_wr_set : write_set_q;
-  assign mem_wr_bank = hold_q ? link_wr_bank : write_bank_q;
-  assign mem_wr_addr = hold_q ? link_wr_addr : write_addr_q;
-  assign mem_wr_data = hold_q ? link_wr_data : write_data_q;
+  always @(posedge clk) begin
+    if (seq_stall) begin
+      port_set_q <= link_next_set;
+      port_bank_q <= link_next_bank;
+      port_addr_q <= link_next_addr;
+      port_data_q <= link_next_data;
+    end else begin
+      port_set_q <= write_set_next;
+      port_bank_q <= write_bank_next;
+      port_addr_q <= write_addr_next;
+      port_data_q <= write_data_next;
+    end
+  end
+
+  assign mem_wr_en = port_en_q;
+  assign mem_wr_set = port_set_q;
+  assign mem_wr_bank = port_bank_q;
+  assign mem_wr_addr = port_addr_q;
+  assign mem_wr_data = port_data_q;
 
   // BLOCK EXPONENT LEVEL
   wire processing_write = write_en_q & ~hold_q;

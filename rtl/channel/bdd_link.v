@@ -21,6 +21,11 @@ module bdd_link (
   output   [1:0] wr_bank,
   output   [7:0] wr_addr,
   output [127:0] wr_data,
+  output         next_wr_en,
+  output   [1:0] next_wr_set,
+  output   [1:0] next_wr_bank,
+  output   [7:0] next_wr_addr,
+  output [127:0] next_wr_data,
   input          scan_en,
   input          test_mode
 );
@@ -112,26 +117,31 @@ module bdd_link (
 
   // TILE WRITES
   bdd_tile_writer u_tile_writer (
-    .clk         (core_clk),
-    .rst_n       (core_side_rst_n),
-    .test_en     (test_en),
-    .channel     (channel),
-    .cap_en      (cap_en),
-    .cap_set     (cap_set),
-    .cap_cnt     (cap_cnt),
-    .hold        (hold),
-    .fifo_valid  (fifo_valid),
-    .fifo_data   (fifo_rd_data),
-    .fifo_pop    (fifo_pop),
-    .frame_start (frame_start),
-    .frame_end   (frame_end),
-    .frame_good  (frame_good),
-    .cap_req     (cap_req),
-    .wr_en       (wr_en),
-    .wr_set      (wr_set),
-    .wr_bank     (wr_bank),
-    .wr_addr     (wr_addr),
-    .wr_data     (wr_data)
+    .clk          (core_clk),
+    .rst_n        (core_side_rst_n),
+    .test_en      (test_en),
+    .channel      (channel),
+    .cap_en       (cap_en),
+    .cap_set      (cap_set),
+    .cap_cnt      (cap_cnt),
+    .hold         (hold),
+    .fifo_valid   (fifo_valid),
+    .fifo_data    (fifo_rd_data),
+    .fifo_pop     (fifo_pop),
+    .frame_start  (frame_start),
+    .frame_end    (frame_end),
+    .frame_good   (frame_good),
+    .cap_req      (cap_req),
+    .wr_en        (wr_en),
+    .wr_set       (wr_set),
+    .wr_bank      (wr_bank),
+    .wr_addr      (wr_addr),
+    .wr_data      (wr_data),
+    .next_wr_en   (next_wr_en),
+    .next_wr_set  (next_wr_set),
+    .next_wr_bank (next_wr_bank),
+    .next_wr_addr (next_wr_addr),
+    .next_wr_data (next_wr_data)
   );
 
 endmodule

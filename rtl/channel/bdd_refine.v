@@ -84,6 +84,7 @@ module bdd_refine #(
   reg        burst_on;
   reg [2:0]  burst_step;
   reg        z_on;
+  reg        step_up;     // row_up in the Z phase, col_up otherwise
   reg [3:0]  z_step;
   reg [2:0]  z_row;
 
@@ -144,6 +145,8 @@ module bdd_refine #(
   reg        convert;
   reg        out_on;
   reg [3:0]  out_index;
+  reg [1:0]  out_row_kind;
+  reg [1:0]  out_col_kind;
 
   wire       owned = peak_row[5:4] == channel;
   wire [5:0] row_a0 = peak_row - {channel, res_row, 1'b0};
@@ -170,10 +173,12 @@ module bdd_refine #(
     if (!rst_n) begin
       burst_on <= 1'b0;
       z_on <= 1'b0;
+      step_up <= col_up;
     end else if (advance) begin
       if (start) begin
         burst_on <= 1'b0;
         z_on <= 1'b0;
+        step_up <= col_up;
       end else begin
         if (arrive) begin
           burst_on <= 1'b1;
@@ -186,12 +191,14 @@ module bdd_refine #(
         end
         if (convert) begin
           z_on <= 1'b1;
+          step_up <= row_up;
           z_step <= 4'd0;
           z_row <= res_row;
         end else if (z_on) begin
           z_step <= z_step + 4'd1;
           if (z_step == Z_LAST) begin
             z_on <= 1'b0;
+            step_up <= col_up;
           end
         end
       end
@@ -208,7 +215,6 @@ module bdd_refine #(
   wire       step_b = z_on ? z_code[1] : burst_code[1];
   wire       step_lane = z_on ? z_code[0] : burst_code[0];
   wire       step_h = z_code[2];
-  wire       step_up = z_on ? row_up : col_up;
   wire [5:0] index_e = step_e ? kernel_a1 : kernel_a0;
   wire [5:0] index_f = step_e ? kernel_a2 : kernel_a1;
 
@@ -330,10 +336,15 @@ module bdd_refine #(
     end
   endfunction
 
-  wire [32:0] sum0 = accumulate(res_z ? z_ring0[0] : w_ring0[0], p0_re);
-  wire [32:0] sum1 = accumulate(res_z ? z_ring1[0] : w_kind1[0], p0_im);
-  wire [32:0] sum2 = accumulate(res_z ? z_ring2[0] : w_ring2[0], p1_re);
-  wire [32:0] sum3 = accumulate(res_z ? z_ring3[0] : w_kind1[1], p1_im);
+  // W and Z have their own adders, so the phase bit only steers the enables.
+  wire [32:0] w_sum0 = accumulate(w_ring0[0], p0_re);
+  wire [32:0] w_sum1 = accumulate(w_kind1[0], p0_im);
+  wire [32:0] w_sum2 = accumulate(w_ring2[0], p1_re);
+  wire [32:0] w_sum3 = accumulate(w_kind1[1], p1_im);
+  wire [32:0] z_sum0 = accumulate(z_ring0[0], p0_re);
+  wire [32:0] z_sum1 = accumulate(z_ring1[0], p0_im);
+  wire [32:0] z_sum2 = accumulate(z_ring2[0], p1_re);
+  wire [32:0] z_sum3 = accumulate(z_ring3[0], p1_im);
 
   function [15:0] saturate;
     input [31:0] value;
@@ -357,9 +368,9 @@ module bdd_refine #(
         w_kind1[0] <= 33'd8192;
       end else if (take0 && !res_z) begin
         w_ring0[0] <= w_ring0[1];
-        w_ring0[1] <= sum0;
+        w_ring0[1] <= w_sum0;
         if (!res_b) begin
-          w_kind1[0] <= sum1;
+          w_kind1[0] <= w_sum1;
         end
       end
     end
@@ -373,9 +384,9 @@ module bdd_refine #(
         w_kind1[1] <= 33'd8192;
       end else if (take1 && !res_z) begin
         w_ring2[0] <= w_ring2[1];
-        w_ring2[1] <= sum2;
+        w_ring2[1] <= w_sum2;
         if (!res_b) begin
-          w_kind1[1] <= sum3;
+          w_kind1[1] <= w_sum3;
         end
       end
     end
@@ -395,10 +406,10 @@ module bdd_refine #(
         z_ring0[0] <= z_ring0[1];
         z_ring0[1] <= z_ring0[2];
         z_ring0[2] <= z_ring0[3];
-        z_ring0[3] <= sum0;
+        z_ring0[3] <= z_sum0;
         if (!res_b) begin
           z_ring1[0] <= z_ring1[1];
-          z_ring1[1] <= sum1;
+          z_ring1[1] <= z_sum1;
         end
       end
     end
@@ -417,10 +428,10 @@ module bdd_refine #(
         z_ring2[0] <= z_ring2[1];
         z_ring2[1] <= z_ring2[2];
         z_ring2[2] <= z_ring2[3];
-        z_ring2[3] <= sum2;
+        z_ring2[3] <= z_sum2;
         if (!res_b) begin
           z_ring3[0] <= z_ring3[1];
-          z_ring3[1] <= sum3;
+          z_ring3[1] <= z_sum3;
         end
       end
     end
@@ -492,10 +503,16 @@ module bdd_refine #(
           if (res_row == 3'd7) begin
             out_on <= 1'b1;
             out_index <= 4'd0;
+            out_row_kind <= row_up ? 2'd2 : 2'd1;
+            out_col_kind <= col_up ? 2'd2 : 2'd1;
           end
         end
       end else if (out_on) begin
         out_index <= out_index + 4'd1;
+        out_col_kind <= out_col_kind + 2'd1;
+        if (out_index[1:0] == 2'd3) begin
+          out_row_kind <= out_row_kind + 2'd1;
+        end
         if (out_index == 4'd15) begin
           out_on <= 1'b0;
         end
@@ -505,17 +522,42 @@ module bdd_refine #(
 
   // GRID OUTPUT
   // Row kinds 0 and 2 sit in the four-entry rings, kind 1 in the two-entry
-  // rings and kind 3 is the zero-offset row.
-  wire [1:0] out_row_kind = out_index[3:2] + (row_up ? 2'd2 : 2'd1);
-  wire [1:0] out_col_kind = out_index[1:0] + (col_up ? 2'd2 : 2'd1);
+  // rings and kind 3 is the zero-offset row. The kinds count along with
+  // out_index from the offsets given by row_up and col_up.
   wire [1:0] out_place = {out_col_kind[1], out_row_kind[1]};
 
   wire [15:0] out_center = center[out_col_kind];
-  wire [31:0] out_zero = owned ? {{2{out_center[15]}}, out_center, 14'd0} : 32'd0;
   wire [32:0] out_outer = out_col_kind[0] ? z_ring2[out_place] : z_ring0[out_place];
   wire [32:0] out_inner = out_col_kind[0] ? z_ring3[out_col_kind[1]] : z_ring1[out_col_kind[1]];
-  wire [31:0] out_value = (out_row_kind == 2'd3) ? out_zero
-                        : resolve((out_row_kind == 2'd1) ? out_inner : out_outer);
+
+  // The pick and the carry fold take a cycle each, so ref_valid comes one
+  // cycle after out_on in every channel alike.
+  reg        pick_valid;
+  reg [3:0]  pick_index;
+  reg [32:0] pick_sum;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+    end else if (advance) begin
+      pick_valid <= out_on & ~start;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (advance) begin
+      pick_index <= out_index;
+      if (out_row_kind == 2'd3) begin
+        pick_sum <= owned ? {1'b0, {2{out_center[15]}}, out_center, 14'd0} : 33'd0;
+      end else if (out_row_kind == 2'd1) begin
+        pick_sum <= out_inner;
+      end else begin
+        pick_sum <= out_outer;
+      end
+    end
+  end
+
+  wire [31:0] out_value = resolve(pick_sum);
 
   reg        ref_valid_q;
   reg [3:0]  ref_index_q;
@@ -527,14 +569,14 @@ module bdd_refine #(
       ref_valid_q <= 1'b0;
       done_q <= 1'b0;
     end else if (advance) begin
-      ref_valid_q <= out_on & ~start;
+      ref_valid_q <= pick_valid & ~start;
       done_q <= ref_valid_q & (ref_index_q == 4'd15) & ~start;
     end
   end
 
   always @(posedge clk) begin
     if (advance) begin
-      ref_index_q <= out_index;
+      ref_index_q <= pick_index;
       ref_data_q <= {{8{out_value[31]}}, out_value};
     end
   end

@@ -19,7 +19,12 @@ module bdd_tile_writer (
   output   [1:0] wr_set,
   output   [1:0] wr_bank,
   output   [7:0] wr_addr,
-  output [127:0] wr_data
+  output [127:0] wr_data,
+  output         next_wr_en,            // word that would retire if the next cycle holds
+  output   [1:0] next_wr_set,
+  output   [1:0] next_wr_bank,
+  output   [7:0] next_wr_addr,
+  output [127:0] next_wr_data
 );
 
   // ENTRY DECODE
@@ -109,8 +114,10 @@ module bdd_tile_writer (
 
   // QUEUE UPDATE
   wire   [1:0] slot_now   = channel + cap_cnt;
+  wire   [1:0] slot_next  = channel + cap_cnt + 2'd1;
   wire   [1:0] slot_ahead = channel + cap_cnt + 2'd3;
-  wire         retire     = hold & cap_en & queue_valid_q[0] & (queue_q[49:48] == slot_now);
+  wire         head_due   = hold & queue_valid_q[0] & (queue_q[49:48] == slot_now);
+  wire         retire     = head_due & cap_en;
   wire         push       = word_done;
   wire   [3:0] valid_kept = retire ? {1'b0, queue_valid_q[3:1]} : queue_valid_q;
   wire [199:0] queue_kept = retire ? {50'd0, queue_q[199:50]} : queue_q;
@@ -159,6 +166,18 @@ module bdd_tile_writer (
   assign wr_addr = queue_q[47:40];
   assign wr_data = {22'd0, queue_q[39:30], 22'd0, queue_q[29:20],
                     22'd0, queue_q[19:10], 22'd0, queue_q[9:0]};
+
+  // NEXT WRITE
+  // The channel loads its write port register one cycle ahead, so the head
+  // of the next cycle is offered here. A stop of cap_en in the hold cycle
+  // itself is not seen in time, and the word is then still written into the
+  // capture set that was just stopped, which holds no frame any more.
+  assign next_wr_en   = rst_n & valid_next[0] & (queue_next[49:48] == slot_next);
+  assign next_wr_set  = cap_set;
+  assign next_wr_bank = queue_next[49:48];
+  assign next_wr_addr = queue_next[47:40];
+  assign next_wr_data = {22'd0, queue_next[39:30], 22'd0, queue_next[29:20],
+                         22'd0, queue_next[19:10], 22'd0, queue_next[9:0]};
 
   // FRAME TAGS
   reg       frame_start_q;

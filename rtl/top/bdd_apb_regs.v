@@ -144,8 +144,7 @@ module bdd_apb_regs (
   // checks the rest.
   always @(posedge pclk) begin
     if (p_rst_n && pready_q) begin
-      assert (!psel || penable)
-        else $error("bdd_apb_regs: response in a setup phase");
+      assert (!psel || penable);
     end
   end
 

@@ -85,8 +85,7 @@ module bdd_peak_out (
 
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!push || (level_after_pop != 3'd4))
-        else $error("bdd_peak_out: record pushed into a full queue");
+      assert (!push || (level_after_pop != 3'd4));
     end
   end
 

@@ -51,10 +51,8 @@ module bdd_reduce (
 
   always @(posedge clk) begin
     if (rst_n && !hold) begin
-      assert ((ref_valid == 4'b0000) || (ref_valid == 4'b1111))
-        else $error("bdd_reduce: ref_valid differs between channels (%b)", ref_valid);
-      assert (!ref_valid[0] || ((ref_index[7:4] == ref_index[3:0]) && (ref_index[11:8] == ref_index[3:0]) && (ref_index[15:12] == ref_index[3:0])))
-        else $error("bdd_reduce: ref_index differs between channels (%h)", ref_index);
+      assert ((ref_valid == 4'b0000) || (ref_valid == 4'b1111));
+      assert (!ref_valid[0] || ((ref_index[7:4] == ref_index[3:0]) && (ref_index[11:8] == ref_index[3:0]) && (ref_index[15:12] == ref_index[3:0])));
     end
   end
 

@@ -53,6 +53,46 @@ module bdd_top (
     .rst_n  (core_reset_n)
   );
 
+  // Each channel and each large unit takes its own registered copy of the
+  // synchronized reset, so that no single net fans out over the die. The
+  // copies are one stage deep everywhere, which keeps the four channels
+  // leaving reset on the same edge. The keep attributes stop synthesis from
+  // merging the equal flops. The APB core side stays on the synchronizer
+  // itself, because its pclk side sees the core reset through its own
+  // synchronizer, and a later core side lets a waiting tile transfer
+  // complete without an error.
+  wire [3:0] reset_channel_n;
+  (* keep *) reg       reset_xbar_n;
+  (* keep *) reg       reset_sequencer_n;
+  (* keep *) reg       reset_sorter_n;
+  (* keep *) reg       reset_reduce_n;
+  (* keep *) reg       reset_peak_n;
+
+  (* keep *)
+  always @(posedge core_clk) begin
+    reset_xbar_n <= core_reset_n;
+    reset_sequencer_n <= core_reset_n;
+    reset_sorter_n <= core_reset_n;
+    reset_reduce_n <= core_reset_n;
+    reset_peak_n <= core_reset_n;
+  end
+
+  // A vector of equal flops is merged in spite of keep, so every channel
+  // copy is a scalar of its own.
+  genvar copy;
+  generate
+    for (copy = 0; copy < 4; copy = copy + 1) begin : g_channel_reset
+      (* keep *) reg copy_q;
+
+      (* keep *)
+      always @(posedge core_clk) begin
+        copy_q <= core_reset_n;
+      end
+
+      assign reset_channel_n[copy] = copy_q;
+    end
+  endgenerate
+
   bdd_reset_sync u_apb_reset_sync (
     .clk    (pclk),
     .arst_n (presetn),
@@ -159,7 +199,7 @@ module bdd_top (
     .rx_data          (rx_data0),
     .rx_frame         (rx_frame0),
     .core_clk         (core_clk),
-    .core_rst_n       (core_reset_n),
+    .core_rst_n       (reset_channel_n[0]),
     .mem_rd_en        (ch_rd_en[0]),
     .mem_rd_set       (ch_rd_set[1:0]),
     .mem_rd_bank      (ch_rd_bank[1:0]),
@@ -215,7 +255,7 @@ module bdd_top (
     .rx_data          (rx_data1),
     .rx_frame         (rx_frame1),
     .core_clk         (core_clk),
-    .core_rst_n       (core_reset_n),
+    .core_rst_n       (reset_channel_n[1]),
     .mem_rd_en        (ch_rd_en[1]),
     .mem_rd_set       (ch_rd_set[3:2]),
     .mem_rd_bank      (ch_rd_bank[3:2]),
@@ -271,7 +311,7 @@ module bdd_top (
     .rx_data          (rx_data2),
     .rx_frame         (rx_frame2),
     .core_clk         (core_clk),
-    .core_rst_n       (core_reset_n),
+    .core_rst_n       (reset_channel_n[2]),
     .mem_rd_en        (ch_rd_en[2]),
     .mem_rd_set       (ch_rd_set[5:4]),
     .mem_rd_bank      (ch_rd_bank[5:4]),
@@ -327,7 +367,7 @@ module bdd_top (
     .rx_data          (rx_data3),
     .rx_frame         (rx_frame3),
     .core_clk         (core_clk),
-    .core_rst_n       (core_reset_n),
+    .core_rst_n       (reset_channel_n[3]),
     .mem_rd_en        (ch_rd_en[3]),
     .mem_rd_set       (ch_rd_set[7:6]),
     .mem_rd_bank      (ch_rd_bank[7:6]),
@@ -383,7 +423,7 @@ module bdd_top (
   // CROSSBAR AND BANKS
   bdd_xbar u_xbar (
     .clk          (core_clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (reset_xbar_n),
     .rd_en        (ch_rd_en),
     .rd_set       (ch_rd_set),
     .rd_bank      (ch_rd_bank),
@@ -447,7 +487,7 @@ module bdd_top (
   // SEQUENCER
   bdd_sequencer u_sequencer (
     .clk              (core_clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (reset_sequencer_n),
     .cfg_run          (cfg_run),
     .cfg_threshold    (cfg_threshold),
     .cfg_power        (cfg_power),
@@ -502,7 +542,7 @@ module bdd_top (
   // SORTER
   bdd_sorter u_sorter (
     .clk          (core_clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (reset_sorter_n),
     .test_en      (test_en),
     .seq_stall    (seq_stall),
     .clear        (sort_clear),
@@ -526,7 +566,7 @@ module bdd_top (
   // REDUCTION
   bdd_reduce u_reduce (
     .clk       (core_clk),
-    .rst_n     (core_reset_n),
+    .rst_n     (reset_reduce_n),
     .test_en   (test_en),
     .hold      (hold),
     .ref_valid (ch_ref_valid),
@@ -540,7 +580,7 @@ module bdd_top (
   // PEAK PORT
   bdd_peak_out u_peak_out (
     .clk              (core_clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (reset_peak_n),
     .red_valid        (red_valid),
     .red_u            (red_u),
     .red_v            (red_v),
@@ -602,8 +642,7 @@ module bdd_top (
   // edges later, so the check is made only while the pin is high.
   always @(posedge pclk) begin
     if (apb_reset_n && presetn && apb_ready) begin
-      assert (apb_psel && apb_penable)
-        else $error("bdd_top: APB response without an access phase");
+      assert (apb_psel && apb_penable);
     end
   end
 

@@ -54,8 +54,7 @@ module bdd_xbar (
 
       always @(posedge clk) begin
         if (rst_n) begin
-          assert ((bank_write & (bank_write - 4'd1)) == 4'd0)
-            else $error("bdd_xbar: two channel writes to bank %0d in one cycle (channels %b)", bank, bank_write);
+          assert ((bank_write & (bank_write - 4'd1)) == 4'd0);
         end
       end
     end
@@ -104,8 +103,7 @@ module bdd_xbar (
         // CONFLICT CHECK
         always @(posedge clk) begin
           if (rst_n) begin
-            assert ((hits & (hits - 9'd1)) == 9'd0)
-              else $error("bdd_xbar: two accesses to bank %0d set %0d in one cycle (hits %b)", bank, set, hits);
+            assert ((hits & (hits - 9'd1)) == 9'd0);
           end
         end
       end
@@ -113,8 +111,7 @@ module bdd_xbar (
       // The bank has one set select, so it serves one read a cycle.
       always @(posedge clk) begin
         if (rst_n) begin
-          assert ((bank_read & (bank_read - 4'd1)) == 4'd0)
-            else $error("bdd_xbar: reads of two sets of bank %0d in one cycle (sets %b)", bank, bank_read);
+          assert ((bank_read & (bank_read - 4'd1)) == 4'd0);
         end
       end
     end
@@ -142,8 +139,7 @@ module bdd_xbar (
     for (channel = 0; channel < 4; channel = channel + 1) begin : g_write_check
       always @(posedge clk) begin
         if (rst_n) begin
-          assert (!(wr_en[channel] && wr_set[2*channel +: 2] == 2'd3))
-            else $error("bdd_xbar: channel %0d writes the template set", channel);
+          assert (!(wr_en[channel] && wr_set[2*channel +: 2] == 2'd3));
         end
       end
     end
