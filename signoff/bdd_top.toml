@@ -24,6 +24,32 @@ lef = "build/bdd_channel/views/bdd_channel.lef"
 gds = "build/bdd_channel/views/bdd_channel.gds"
 lib = { slow = "build/bdd_channel/views/bdd_channel_slow.lib", fast = "build/bdd_channel/views/bdd_channel_fast.lib", typical = "build/bdd_channel/views/bdd_channel_typ.lib" }
 
+# Shift mode keeps the functional port budgets (the locked ones are for
+# func). The lock reserves "against", so these count from the mean arrival.
+[[timing.port]]
+name = "rx_data*"
+modes = ["shift"]
+input_ns = [0.45, 0.8]
+both_edges = true
+
+[[timing.port]]
+name = "rx_frame*"
+modes = ["shift"]
+input_ns = [0.45, 0.8]
+both_edges = true
+
+[[timing.port]]
+name = "pk_*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # Scan ports: idle in func, timed against their chain's clock.
 [[timing.port]]
 name = "scan_in[14]"
