@@ -64,6 +64,17 @@ that the stage does not produce.
      - n/r
      - 6,319
      - `channel-first-placements <channel-first-placements.rst>`_
+   * - channel-8
+     - channel
+     - d1f1f01
+     - detailed place
+     - -165
+     - -7.67
+     - +4.89
+     - n/r
+     - n/r
+     - 6,487
+     - `channel-registered-ports <channel-registered-ports.rst>`_
    * - top-trial
      - top
      - af35467 with assertions removed in a build copy
