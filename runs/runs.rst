@@ -86,6 +86,17 @@ that the stage does not produce.
      - n/r
      - n/r
      - `top-trial-placement <top-trial-placement.rst>`_
+   * - top-8
+     - top
+     - d1f1f01
+     - detailed place
+     - -308
+     - -85.4
+     - -6.2
+     - n/r
+     - n/r
+     - n/r
+     - `top-placement <top-placement.rst>`_
    * - bench-1
      - top RTL
      - ab41dc9

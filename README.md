@@ -11,7 +11,7 @@ refinement of each peak to a quarter pixel, the APB registers and the 64-bit
 peak record port. The block is built in ASAP7 with OpenROAD-flow-scripts and
 our own Tcl hooks.
 
-![Top after global placement (trial run top-trial)](runs/pictures/top_trial_gp.png)
+![Top after detailed placement (run top-8)](runs/pictures/top_run8_place.png)
 
 The design is **not signed off**. It has been placed at both levels; clock
 trees, routing and the full sign-off run are still to come, and placed
@@ -21,17 +21,17 @@ timing misses its target (see below).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cycles per pattern, sustained | at most 46,000 | 28,401 | `tb/bdd_tb.v +test=workload` on RTL, commit COMMIT_BENCH |
-| Setup at SS, hold at SS and FF, 5% OCV, both modes | slack at least 0 | channel WNS -422 ps, TNS -23.3 ns at detailed placement (ideal clocks); top WNS -692 ps at global placement | channel-7, top-trial |
-| Lane arrival against its `rx_clk` at the capture flop | within 100 ps, SS and FF | not measured (no clock tree yet); capture flops within 2.1 um of their pins | channel-7 |
+| Cycles per pattern, sustained | at most 46,000 | 28,342 | sign-off bench figure `bench_pattern_cycles` (workload run on RTL), commit d1f1f01 |
+| Setup at SS, hold at SS and FF, 5% OCV, both modes | slack at least 0 | channel WNS -165 ps, TNS -7.67 ns, hold +4.9 ps; top WNS -308 ps, TNS -85.4 ns, hold -6.2 ps; both at detailed placement with ideal clocks, func mode | channel-8, top-8 |
+| Lane arrival against its `rx_clk` at the capture flop | within 100 ps, SS and FF | not measured (no clock tree yet); capture flops within 2.1 um of their pins | channel-8 |
 | `rx_clk` insertion | at most 350 ps | not measured | |
 | `core_clk` insertion, skew in a channel, skew over the block | 595 ps, 80 ps, 100 ps | not measured | |
-| Channel utilization at RTL freeze | 58% | 56.0% placed (RTL not frozen) | channel-7 |
-| Plain channels between partitions | at most 12 um | 10.37 um | top-trial |
-| SLVT share at each level | at most 28% | 0.0% of synthesized cells, channel and top | channel-7, top-trial |
+| Channel utilization at RTL freeze | 58% | 56.1% placed (RTL not frozen) | channel-8 |
+| Plain channels between partitions | at most 12 um | 10.37 um | top-8 |
+| SLVT share at each level | at most 28% | 0.0% of placed cells in the channel and at the top | channel-8, top-8 |
 | Routing layers | channels to M6, top to M7 | set in the flow; not routed yet | |
 | Static IR drop per rail, 4 mW per SRAM | at most 3% (1% channel, 2% top) | not measured | |
-| Cells (estimate) | 26,000 a channel, 17,000 top | 46,774 a channel, 23,440 top | channel-7, top-trial |
+| Cells (estimate) | 26,000 a channel, 17,000 top | 48,015 a channel, 25,406 top | channel-8, top-8 |
 
 Every open item is listed in `signoff/pending`. The run records are in
 `runs/` (`runs/runs.rst` is the table).
