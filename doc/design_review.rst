@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by reviewers who
-had only the requirements and the plan and who worked concrete cases through
-it. Each finding below has its failing case, its severity, the fix now in
+The plan was reviewed twice, each time from the requirements and the plan
+alone, by working concrete cases through it. Each finding below has its failing case, its severity, the fix now in
 the specification (or the reason for none) and the test or run that covers
 it. Test names are runs of ``tb/bdd_tb.v`` (``+test=NAME``) unless another
 file is named.
@@ -82,15 +81,18 @@ First review
      - high
      - Four logic levels in the select tree, read trunks on M6, SRAM clocks
        up to 80 ps early within the block skew.
-     - flat placed timing of the bank read, address and write paths
+     - flat placed timing of the bank read, address and write paths (not
+       run yet); the top's own placed timing (run top-8) misses by 308 ps on
+       this path, through the fanout of the bank's set select
    * - R9
      - A 42 um crossbar band carries about 1,350 wires across a vertical cut
        against 1,148 tracks after derate.
      - high
      - Read trunks over the SRAM row on M6; band sized from its cut count,
        about 50 um.
-     - top global route overflow and congestion map;
-       ``scripts/check_floorplan.tcl`` (band height against cut count)
+     - top global route overflow and congestion map (not run yet);
+       ``scripts/check_floorplan.tcl`` (band height against cut count: 1,290
+       nets against 1,258 allowed in run top-8, open)
    * - R10
      - Separate hybrid multipliers would need about 7,500 cells against
        3,500.

@@ -33,6 +33,23 @@ timing misses its target (see below).
 | Static IR drop per rail, 4 mW per SRAM | at most 3% (1% channel, 2% top) | not measured | |
 | Cells (estimate) | 26,000 a channel, 17,000 top | 48,015 a channel, 25,406 top | channel-8, top-8 |
 
+## Open items
+
+- Placed timing misses at both levels (channel -165 ps, top -308 ps, target
+  at placement -47 ps): the worst paths are the read-data strobe into NMS's
+  line-buffer enables, the kernel ROM into the multiplier operands, and the
+  fanout of each bank's set select at the top.
+- The crossbar band carries 32 nets more across its centre cut than its
+  60% track budget allows.
+- The mutant check catches 24 of 30 mutants over all modules (bar 26); the
+  control bar is met.
+- After reset the stitched scan outputs of the channels are unknown in
+  functional mode, since every chain ends on a flop without a reset
+  (`scripts/reset_xcheck`).
+- Not built yet: clock trees, routing, GDS, the hand-off views and the full
+  sign-off run (`make signoff`), the lane skew table, the insertion and skew
+  scripts, flat timing over both levels and coverage.
+
 Every open item is listed in `signoff/pending`. The run records are in
 `runs/` (`runs/runs.rst` is the table).
 
