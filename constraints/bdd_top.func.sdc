@@ -29,7 +29,11 @@ if {![info exists ::env(BDD_SCAN_FREE)]} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The top's timing views are written without a driving cell, because the
+# model would count the cell into every arc (BDD_VIEWS is set then).
+if {![info exists ::env(BDD_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

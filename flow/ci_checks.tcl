@@ -156,6 +156,32 @@ report_worst_slack -min
 report_checks -path_delay max -scenes slow -group_path_count 1 -format full
 report_checks -path_delay min -scenes fast -group_path_count 1 -format full
 
+# CONSTRAINTS THAT THE FLOW CARRIES
+# Every later stage reads the constraints written after the floorplan. An
+# exception from a clock that has lost its -to and -through lists there
+# covers every path of that clock, so it fails here.
+set written [expr {[info exists ::env(BDD_FLOW_SDC)] ? $::env(BDD_FLOW_SDC) : "$::env(RESULTS_DIR)/2_floorplan.sdc"}]
+if {[catch {open $written} channel]} {
+  fail "flow constraints $written: $channel"
+} else {
+  set text [string map [list "\\\n" " "] [read $channel]]
+  close $channel
+  set exceptions 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(set_max_delay|set_min_delay|set_false_path|set_multicycle_path)\M} $line]} {
+      continue
+    }
+    incr exceptions
+    if {[string match {*-from*get_clocks*} $line] && ![regexp -- {-to |-through |-rise_to |-fall_to } $line]} {
+      fail "flow constraints widened: $line"
+    }
+  }
+  puts "Exceptions in the flow's constraints: $exceptions"
+  if {!$exceptions} {
+    fail "flow constraints $written hold no exception"
+  }
+}
+
 # SHIFT MODE CONSTRAINTS
 # Read last, for their names only: OpenSTA leaves the registers behind an
 # open clock gate untimed, so the shift mode is timed at sign-off.

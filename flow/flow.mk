@@ -32,10 +32,52 @@ orfs_run = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) BDD_CHECK_DB=$(CURDIR
   RUN_LOG_NAME_STEM=$(4)
 
 .PHONY: FORCE channel-synth channel-floorplan channel-global-place channel-place channel-views \
+        channel-cts channel-grt channel-route channel-final \
         channel-ci channel-check top-synth top-floorplan top-global-place top-place top-ci \
-        top-check cells-by-unit
+        top-check top-cts top-grt top-route top-final top-views cells-by-unit
 
 FORCE:
+
+# BACK END
+# $(call backend,LEVEL,DIR,CONFIG,SDC) gives a level its clock tree, global
+# route, detailed route and finishing stages, each restarted only when the
+# content of its inputs changes. The clock tree stage moves the port
+# budgets to the tree's mean arrival and repairs timing in POST_CTS_TCL.
+# Global route runs on its own, so that overflow is judged before the
+# detailed router starts. Finishing copies what sign-off and the top read
+# to DIR/results.
+define backend
+$(2)/cts.key: $(2)/place.odb FORCE
+	@flow/stage_key $$@ $(3) 'DESIGN,CLOCK TREE' $(2)/place.odb flow/post_cts.tcl $(4)
+
+$(2)/cts.odb: $(2)/cts.key
+	$$(call orfs,$(1)) do-4_1_cts do-4_cts
+	cp $$(call orfs_results,$(1))/4_cts.odb $$@
+
+$(2)/grt.key: $(2)/cts.odb FORCE
+	@flow/stage_key $$@ $(3) DESIGN,ROUTING $(2)/cts.odb
+
+$(2)/grt.odb: $(2)/grt.key
+	$$(call orfs,$(1)) do-5_1_grt
+	cp $$(call orfs_results,$(1))/5_1_grt.odb $$@
+
+$(2)/route.key: $(2)/grt.odb FORCE
+	@flow/stage_key $$@ $(3) DESIGN,ROUTING $(2)/grt.odb
+
+$(2)/route.odb: $(2)/route.key
+	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $$(call orfs_results,$(1))/5_route.odb $$@
+
+$(2)/final.key: $(2)/route.odb FORCE
+	@flow/stage_key $$@ $(3) DESIGN,ROUTING,FINISHING $(2)/route.odb
+
+$(2)/final.odb: $(2)/final.key
+	$$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	mkdir -p $(2)/results
+	cp $(2)/synth.v $(2)/results/1_synth.v
+	cp $$(addprefix $$(call orfs_results,$(1))/6_final.,odb gds v sdc spef) $(2)/results/
+	cp $$(call orfs_results,$(1))/6_final.odb $$@
+endef
 
 # CHANNEL
 CHANNEL := build/bdd_channel
@@ -50,6 +92,10 @@ channel-floorplan: $(CHANNEL)/floorplan.odb
 channel-global-place: $(CHANNEL)/global_place.odb
 channel-place: $(CHANNEL)/place.odb
 channel-views: $(CHANNEL)/views/bdd_channel.lef
+channel-cts: $(CHANNEL)/cts.odb
+channel-grt: $(CHANNEL)/grt.odb
+channel-route: $(CHANNEL)/route.odb
+channel-final: $(CHANNEL)/final.odb
 
 # The SDC enters at the floorplan stage, so that a change of constraints
 # does not repeat synthesis.
@@ -63,7 +109,7 @@ $(CHANNEL)/synth.v: $(CHANNEL)/synth.key
 
 $(CHANNEL)/floorplan.key: $(CHANNEL)/synth.v FORCE
 	@flow/stage_key $@ $(CHANNEL_CONFIG) DESIGN,FLOORPLAN $(CHANNEL)/synth.v $(CHANNEL_SDC) \
-	  flow/scan_cells.tcl flow/scan_swap.tcl flow/edge_pins.tcl \
+	  flow/scan_cells.tcl flow/scan_swap.tcl flow/reload_sdc.tcl flow/edge_pins.tcl \
 	  flow/bdd_channel/outline.tcl flow/bdd_channel/pins.tcl flow/bdd_channel/pdn.tcl
 
 $(CHANNEL)/floorplan.odb: $(CHANNEL)/floorplan.key
@@ -88,19 +134,28 @@ $(CHANNEL)/place.odb: $(CHANNEL)/place.key
 	$(call orfs,bdd_channel) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(CHANNEL_RESULTS)/3_place.odb $@
 
-# Timing views and abstract of the placed channel, one corner a session.
-# The top may start from these before the channel is routed.
-$(CHANNEL)/views.key: $(CHANNEL)/place.odb FORCE
-	@flow/stage_key $@ $(CHANNEL_CONFIG) DESIGN $(CHANNEL)/place.odb flow/write_views.tcl \
+$(eval $(call backend,bdd_channel,$(CHANNEL),$(CHANNEL_CONFIG),$(CHANNEL_SDC)))
+
+# Timing views and abstract of the channel, one corner a session. The top
+# starts from the placed channel's views (CHANNEL_VIEW_STAGE = place), and
+# the full build writes them again from the routed channel with its
+# extracted parasitics (CHANNEL_VIEW_STAGE = final).
+CHANNEL_VIEW_STAGE ?= place
+CHANNEL_VIEW_DB := $(CHANNEL)/$(CHANNEL_VIEW_STAGE).odb
+CHANNEL_VIEW_SPEF := $(if $(filter final,$(CHANNEL_VIEW_STAGE)),$(CURDIR)/$(CHANNEL)/results/6_final.spef)
+
+$(CHANNEL)/views.key: $(CHANNEL_VIEW_DB) FORCE
+	@flow/stage_key $@ $(CHANNEL_CONFIG) DESIGN $(CHANNEL_VIEW_DB) flow/write_views.tcl \
 	  constraints/bdd_channel.func.sdc
 
 $(CHANNEL)/views/bdd_channel.lef: $(CHANNEL)/views.key
-	$(call orfs_run,bdd_channel,flow/write_views.tcl,$(CHANNEL)/place.odb,views_slow) \
-	  BDD_VIEW_CORNER=slow BDD_VIEWS_DIR=$(CURDIR)/$(CHANNEL)/views
-	$(call orfs_run,bdd_channel,flow/write_views.tcl,$(CHANNEL)/place.odb,views_fast) \
-	  BDD_VIEW_CORNER=fast BDD_VIEWS_DIR=$(CURDIR)/$(CHANNEL)/views
-	$(call orfs_run,bdd_channel,flow/write_views.tcl,$(CHANNEL)/place.odb,views_typ) \
-	  BDD_VIEW_CORNER=typ BDD_VIEWS_DIR=$(CURDIR)/$(CHANNEL)/views
+	$(call orfs_run,bdd_channel,flow/write_views.tcl,$(CHANNEL_VIEW_DB),views_slow) \
+	  BDD_VIEW_CORNER=slow BDD_VIEWS_DIR=$(CURDIR)/$(CHANNEL)/views BDD_VIEW_SPEF=$(CHANNEL_VIEW_SPEF)
+	$(call orfs_run,bdd_channel,flow/write_views.tcl,$(CHANNEL_VIEW_DB),views_fast) \
+	  BDD_VIEW_CORNER=fast BDD_VIEWS_DIR=$(CURDIR)/$(CHANNEL)/views BDD_VIEW_SPEF=$(CHANNEL_VIEW_SPEF)
+	$(call orfs_run,bdd_channel,flow/write_views.tcl,$(CHANNEL_VIEW_DB),views_typ) \
+	  BDD_VIEW_CORNER=typ BDD_VIEWS_DIR=$(CURDIR)/$(CHANNEL)/views BDD_VIEW_SPEF=$(CHANNEL_VIEW_SPEF)
+	$(if $(CHANNEL_VIEW_SPEF),cp $(CHANNEL)/results/6_final.gds $(CHANNEL)/views/bdd_channel.gds)
 
 # What CI holds the globally placed channel to: constraints, supplies and
 # macros, then the floorplan and scan targets.
@@ -125,6 +180,10 @@ top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-global-place: $(TOP)/global_place.odb
 top-place: $(TOP)/place.odb
+top-cts: $(TOP)/cts.odb
+top-grt: $(TOP)/grt.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.odb
 
 $(TOP)/synth.key: FORCE
 	@flow/stage_key $@ $(TOP_CONFIG) DESIGN,SYNTHESIS $(TOP_RTL)
@@ -137,7 +196,7 @@ $(TOP)/synth.v: $(TOP)/synth.key | $(CHANNEL)/views/bdd_channel.lef
 
 $(TOP)/floorplan.key: $(TOP)/synth.v FORCE | $(CHANNEL)/views/bdd_channel.lef
 	@flow/stage_key $@ $(TOP_CONFIG) DESIGN,FLOORPLAN $(TOP)/synth.v $(TOP_SDC) $(CHANNEL_VIEWS) \
-	  flow/scan_cells.tcl flow/scan_swap.tcl flow/edge_pins.tcl flow/bdd_top/geometry.tcl \
+	  flow/scan_cells.tcl flow/scan_swap.tcl flow/reload_sdc.tcl flow/edge_pins.tcl flow/bdd_top/geometry.tcl \
 	  flow/bdd_top/floorplan.tcl flow/bdd_top/post_floorplan.tcl flow/bdd_top/macros.tcl flow/bdd_top/order.tcl \
 	  flow/bdd_top/pins.tcl flow/bdd_top/pdn.tcl
 
@@ -164,6 +223,23 @@ $(TOP)/place.key: $(TOP)/global_place.odb FORCE
 $(TOP)/place.odb: $(TOP)/place.key
 	$(call orfs,bdd_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(TOP_RESULTS)/3_place.odb $@
+
+$(eval $(call backend,bdd_top,$(TOP),$(TOP_CONFIG),$(TOP_SDC)))
+
+# Timing views and abstract of the routed top, for the chip, one corner a
+# session.
+$(TOP)/views.key: $(TOP)/final.odb FORCE
+	@flow/stage_key $@ $(TOP_CONFIG) DESIGN $(TOP)/final.odb flow/write_views.tcl constraints/bdd_top.func.sdc
+
+$(TOP)/views/bdd_top.lef: $(TOP)/views.key
+	$(call orfs_run,bdd_top,flow/write_views.tcl,$(TOP)/final.odb,views_slow) \
+	  BDD_VIEW_CORNER=slow BDD_VIEWS_DIR=$(CURDIR)/$(TOP)/views BDD_VIEW_SPEF=$(CURDIR)/$(TOP)/results/6_final.spef
+	$(call orfs_run,bdd_top,flow/write_views.tcl,$(TOP)/final.odb,views_fast) \
+	  BDD_VIEW_CORNER=fast BDD_VIEWS_DIR=$(CURDIR)/$(TOP)/views BDD_VIEW_SPEF=$(CURDIR)/$(TOP)/results/6_final.spef
+	$(call orfs_run,bdd_top,flow/write_views.tcl,$(TOP)/final.odb,views_typ) \
+	  BDD_VIEW_CORNER=typ BDD_VIEWS_DIR=$(CURDIR)/$(TOP)/views BDD_VIEW_SPEF=$(CURDIR)/$(TOP)/results/6_final.spef
+
+top-views: $(TOP)/views/bdd_top.lef
 
 top-ci: $(TOP)/global_place.odb
 	$(call orfs_run,bdd_top,flow/ci_checks.tcl,$(TOP)/global_place.odb,ci_checks)

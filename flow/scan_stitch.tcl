@@ -35,6 +35,36 @@ proc serpentine {insts} {
   return [lmap item $keyed {lindex $item 2}]
 }
 
+# The chain ends on the rising-edge flop with a synchronous reset that lies
+# nearest the scan output pin, so that scan_out is known once reset has been
+# applied in functional mode. Synchronizer stages are never moved.
+proc end_on_reset_flop {order scan_out partners} {
+  set pin [[[ord::get_db_block] findBTerm $scan_out] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set linked [concat [dict keys $partners] [lmap second [dict values $partners] {$second getName}]]
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach inst $order {
+    set name [$inst getName]
+    if {[string match {*$_SDFF*} $name] && ![falling_edge $inst] && [lsearch -exact $linked $name] < 0} {
+      lassign [centre $inst] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  if {$best < 0} {
+    utl::error FLW 925 "No flop with a reset to end the chain on $scan_out"
+  }
+  set last [lindex $order $best]
+  return [concat [lreplace $order $best $best] [list $last]]
+}
+
 # The net that carries an input port's signal, past its port buffer.
 proc port_signal {name} {
   set block [ord::get_db_block]
@@ -113,6 +143,7 @@ foreach root [dict keys $domains] {
         lappend order [dict get $partners [$inst getName]]
       }
     }
+    set order [end_on_reset_flop $order [lindex $chain 1] $partners]
     lappend plans [concat $chain [list $order]]
     incr index
   }

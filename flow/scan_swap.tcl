@@ -45,3 +45,5 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 902 "Scan swap: $swapped flops"
+
+source $::env(BDD_FLOW)/reload_sdc.tcl

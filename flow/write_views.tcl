@@ -20,7 +20,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::env(BDD_VIEWS) 1
 unset -nocomplain ::env(BDD_SCAN_FREE)
 source $::env(BDD_SDC_FILE)
-estimate_parasitics -placement
+
+# Extracted parasitics for a routed database, else the placement estimate.
+if {[info exists ::env(BDD_VIEW_SPEF)] && $::env(BDD_VIEW_SPEF) ne ""} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(BDD_VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib

@@ -2,7 +2,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/tb
+out=${TB_OUT:-build/tb}
 jobs=${JOBS:-4}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog
 mkdir -p "$out/logs"

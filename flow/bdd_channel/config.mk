@@ -53,3 +53,7 @@ export HOLD_SLACK_MARGIN      = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BDD_FLOW)/post_cts.tcl
 export CTS_BUF_DISTANCE       = 60
+
+# ROUTING
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export SKIP_REPORT_METRICS = 1

@@ -23,6 +23,7 @@ export ADDITIONAL_LIBS = $(BDD_SRAM) $(BDD_CHANNEL_VIEWS)/bdd_channel_slow.lib
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BDD_SRAM) $(BDD_CHANNEL_VIEWS)/bdd_channel_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BDD_SRAM) $(BDD_CHANNEL_VIEWS)/bdd_channel_fast.lib
+export TYP_LIB_FILES  = $(TC_NLDM_LIB_FILES) $(BDD_SRAM) $(BDD_CHANNEL_VIEWS)/bdd_channel_typ.lib
 
 # SYNTHESIS
 export ASAP7_USE_VT            = LVT RVT SLVT
@@ -57,3 +58,12 @@ export BDD_SCAN_CHAINS        = $(BDD_FLOW)/bdd_top/chains.tcl
 export HOLD_SLACK_MARGIN      = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BDD_FLOW)/post_cts.tcl
+
+# ROUTING
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export SKIP_REPORT_METRICS = 1
+
+# FINISHING
+# The channel's layout is merged into the top's GDS; the SRAMs have none.
+export ADDITIONAL_GDS = $(BDD_CHANNEL_VIEWS)/bdd_channel.gds
+export PRE_FINAL_REPORT_TCL = $(BDD_FLOW)/bdd_top/final_rc.tcl

@@ -84,7 +84,11 @@ foreach net [$block getNets] {
 set adjustment 0.25
 set tracks_per_um [expr {1 / 0.048 + 1 / 0.064}]
 set wires_per_um [expr {0.6 * (1 - $adjustment) * $tracks_per_um}]
-set band [snap [expr {$crossing / $wires_per_um}] $::grid_y]
+
+# Placed cells stray from their unit's column, so the placed cut came out
+# 5.5% above this estimate (run top-8). The band is sized for 10% more.
+set placed_growth 1.10
+set band [snap [expr {$placed_growth * $crossing / $wires_per_um}] $::grid_y]
 
 # OUTLINE
 set channel_y $::corridor
@@ -102,7 +106,7 @@ foreach {label value} [list \
   "bank read nets over the SRAM row" $trunks \
   "wires per um of band" [format %.2f $wires_per_um] \
   "band height (um)" [format %.2f $band] \
-  "band use of M4 and M6" [format "%.0f%%" [expr {100.0 * $crossing / ($band * (1 - $adjustment) * $tracks_per_um)}]] \
+  "band use of M4 and M6" [format "%.0f%%" [expr {100.0 * $placed_growth * $crossing / ($band * (1 - $adjustment) * $tracks_per_um)}]] \
   "corridor (um)" [format %.2f $::corridor] \
   "die (um)" [format "%.3f x %.3f" $width $height]] {
   puts $report [format "%-30s %s" $label $value]
