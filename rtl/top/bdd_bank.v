@@ -13,7 +13,7 @@ module bdd_bank (
   wire [3:0]   read_set;
   wire         read;
   wire [1:0]   read_code;
-  reg  [1:0]   set_q;
+  wire [3:0]   read_select;
 
   // MACROS
   bdd_sram_256x128 u_sram0 (
@@ -57,15 +57,31 @@ module bdd_bank (
   assign read = |read_set;
   assign read_code[0] = read_set[1] | read_set[3];
   assign read_code[1] = read_set[2] | read_set[3];
+  assign read_select[0] = read_code == 2'd0;
+  assign read_select[1] = read_code == 2'd1;
+  assign read_select[2] = read_code == 2'd2;
+  assign read_select[3] = read_code == 2'd3;
 
-  always @(posedge clk) begin
-    if (read)
-      set_q <= read_code;
-  end
+  // READ MUX
+  // The set select is decoded and copied for every 16 read bits, so that no
+  // select net fans out over the whole bus. The copies are equal flops in
+  // blocks of their own with keep, which stops synthesis from merging them.
+  genvar group;
+  generate
+    for (group = 0; group < 8; group = group + 1) begin : g_read
+      (* keep *) reg [3:0] select_q;
 
-  assign rd_data = ({128{set_q == 2'd0}} & macro_rdata[127:0])
-                 | ({128{set_q == 2'd1}} & macro_rdata[255:128])
-                 | ({128{set_q == 2'd2}} & macro_rdata[383:256])
-                 | ({128{set_q == 2'd3}} & macro_rdata[511:384]);
+      (* keep *)
+      always @(posedge clk) begin
+        if (read)
+          select_q <= read_select;
+      end
+
+      assign rd_data[16*group +: 16] = ({16{select_q[0]}} & macro_rdata[16*group +: 16])
+                                     | ({16{select_q[1]}} & macro_rdata[128 + 16*group +: 16])
+                                     | ({16{select_q[2]}} & macro_rdata[256 + 16*group +: 16])
+                                     | ({16{select_q[3]}} & macro_rdata[384 + 16*group +: 16]);
+    end
+  endgenerate
 
 endmodule

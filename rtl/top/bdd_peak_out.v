@@ -44,8 +44,13 @@ module bdd_peak_out (
   assign push         = red_valid | rec_empty;
 
   // QUEUE
+  // Records stay in their slot and a one-hot head pointer picks the record
+  // at the port, because a shifting queue puts pk_ready on the select of
+  // every entry bit. The head pointer is copied for every 16 bits of
+  // pk_data, to keep the output mux select local.
   reg  [63:0] entry [0:3];
   reg  [2:0]  level;
+  reg  [1:0]  tail;
   reg         valid_q;
   reg         full_q;
   reg         last_accepted_q;
@@ -60,28 +65,50 @@ module bdd_peak_out (
   always @(posedge clk) begin
     if (!rst_n) begin
       level           <= 3'd0;
+      tail            <= 2'd0;
       valid_q         <= 1'b0;
       full_q          <= 1'b0;
       last_accepted_q <= 1'b0;
     end else begin
       level           <= level_next;
+      tail            <= tail + {1'b0, push};
       valid_q         <= level_next != 3'd0;
       full_q          <= level_next == 3'd4;
-      last_accepted_q <= pop & entry[0][43];
+      last_accepted_q <= pop & pk_data[43];
     end
   end
 
-  always @(posedge clk) begin : queue_shift
+  always @(posedge clk) begin : queue_write
     integer slot;
 
     for (slot = 0; slot < 4; slot = slot + 1) begin
-      if (push && (level_after_pop == slot[2:0])) begin
+      if (push && (tail == slot[1:0])) begin
         entry[slot] <= record;
-      end else if (pop && (slot < 3)) begin
-        entry[slot] <= entry[slot+1];
       end
     end
   end
+
+  // HEAD SELECT
+  genvar group;
+  generate
+    for (group = 0; group < 4; group = group + 1) begin : g_head
+      (* keep *) reg [3:0] head_q;
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          head_q <= 4'b0001;
+        end else if (pop) begin
+          head_q <= {head_q[2:0], head_q[3]};
+        end
+      end
+
+      assign pk_data[16*group +: 16] = ({16{head_q[0]}} & entry[0][16*group +: 16])
+                                     | ({16{head_q[1]}} & entry[1][16*group +: 16])
+                                     | ({16{head_q[2]}} & entry[2][16*group +: 16])
+                                     | ({16{head_q[3]}} & entry[3][16*group +: 16]);
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -92,6 +119,5 @@ module bdd_peak_out (
   assign po_full          = full_q;
   assign po_last_accepted = last_accepted_q;
   assign pk_valid         = valid_q;
-  assign pk_data          = entry[0];
 
 endmodule

@@ -30,6 +30,7 @@ module bdd_xbar (
   genvar bank;
   genvar set;
   genvar channel;
+  genvar group;
 
   // BANK WRITE DATA
   // The schedule never writes one bank from two channels in a cycle, so the
@@ -118,19 +119,33 @@ module bdd_xbar (
   endgenerate
 
   // CHANNEL READ SELECT
+  // The bank select is decoded and copied for every 16 read bits, in the
+  // same way as the set select of a bank.
   generate
     for (channel = 0; channel < 4; channel = channel + 1) begin : g_read
-      reg [1:0] bank_q;
+      wire [1:0] read_bank;
+      wire [3:0] bank_select;
 
-      always @(posedge clk) begin
-        if (rd_en[channel])
-          bank_q <= rd_bank[2*channel +: 2];
+      assign read_bank = rd_bank[2*channel +: 2];
+      assign bank_select[0] = read_bank == 2'd0;
+      assign bank_select[1] = read_bank == 2'd1;
+      assign bank_select[2] = read_bank == 2'd2;
+      assign bank_select[3] = read_bank == 2'd3;
+
+      for (group = 0; group < 8; group = group + 1) begin : g_group
+        (* keep *) reg [3:0] select_q;
+
+        (* keep *)
+        always @(posedge clk) begin
+          if (rd_en[channel])
+            select_q <= bank_select;
+        end
+
+        assign rd_data[128*channel + 16*group +: 16] = ({16{select_q[0]}} & bank_rd_data[16*group +: 16])
+                                                     | ({16{select_q[1]}} & bank_rd_data[128 + 16*group +: 16])
+                                                     | ({16{select_q[2]}} & bank_rd_data[256 + 16*group +: 16])
+                                                     | ({16{select_q[3]}} & bank_rd_data[384 + 16*group +: 16]);
       end
-
-      assign rd_data[128*channel +: 128] = ({128{bank_q == 2'd0}} & bank_rd_data[127:0])
-                                         | ({128{bank_q == 2'd1}} & bank_rd_data[255:128])
-                                         | ({128{bank_q == 2'd2}} & bank_rd_data[383:256])
-                                         | ({128{bank_q == 2'd3}} & bank_rd_data[511:384]);
     end
   endgenerate
 
