@@ -105,11 +105,18 @@ set_false_path -hold -from [get_ports presetn]
 
 # LINK RESETS
 # Each rx_rst_n is asynchronous and goes straight to its channel, where it
-# meets only reset synchronizers. The bound is one rx_clk period.
-set_max_delay -ignore_clock_latency 2500 -from [get_ports rx_rst_n0] -to [get_pins u_channel0/rx_rst_n]
-set_max_delay -ignore_clock_latency 2500 -from [get_ports rx_rst_n1] -to [get_pins u_channel1/rx_rst_n]
-set_max_delay -ignore_clock_latency 2500 -from [get_ports rx_rst_n2] -to [get_pins u_channel2/rx_rst_n]
-set_max_delay -ignore_clock_latency 2500 -from [get_ports rx_rst_n3] -to [get_pins u_channel3/rx_rst_n]
+# meets only the first stages of the link's reset synchronizers, bounded by
+# the period of the clock that each one samples in. The bounds name clocks,
+# not the channel's pin, so that they hold for the channel as a macro and in
+# flat timing alike.
+set_max_delay -ignore_clock_latency 2500 -from [get_ports rx_rst_n0] -to [get_clocks rx_clk0]
+set_max_delay -ignore_clock_latency 943 -from [get_ports rx_rst_n0] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 2500 -from [get_ports rx_rst_n1] -to [get_clocks rx_clk1]
+set_max_delay -ignore_clock_latency 943 -from [get_ports rx_rst_n1] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 2500 -from [get_ports rx_rst_n2] -to [get_clocks rx_clk2]
+set_max_delay -ignore_clock_latency 943 -from [get_ports rx_rst_n2] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 2500 -from [get_ports rx_rst_n3] -to [get_clocks rx_clk3]
+set_max_delay -ignore_clock_latency 943 -from [get_ports rx_rst_n3] -to [get_clocks core_clk]
 set_false_path -hold -from [get_ports {rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
 
 # CHANNEL CORE RESETS INTO RX_CLK

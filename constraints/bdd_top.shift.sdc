@@ -99,10 +99,10 @@ set_false_path -hold -from [get_ports presetn]
 # LINK RESETS
 # Each rx_rst_n is asynchronous and goes straight to its channel, where it
 # meets only reset synchronizers. The bound is the shift period.
-set_max_delay -ignore_clock_latency 10000 -from [get_ports rx_rst_n0] -to [get_pins u_channel0/rx_rst_n]
-set_max_delay -ignore_clock_latency 10000 -from [get_ports rx_rst_n1] -to [get_pins u_channel1/rx_rst_n]
-set_max_delay -ignore_clock_latency 10000 -from [get_ports rx_rst_n2] -to [get_pins u_channel2/rx_rst_n]
-set_max_delay -ignore_clock_latency 10000 -from [get_ports rx_rst_n3] -to [get_pins u_channel3/rx_rst_n]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rx_rst_n0]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rx_rst_n1]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rx_rst_n2]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rx_rst_n3]
 set_false_path -hold -from [get_ports {rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
 
 # CHANNEL CORE RESETS INTO RX_CLK

@@ -48,7 +48,8 @@ FORCE:
 # to DIR/results.
 define backend
 $(2)/cts.key: $(2)/place.odb FORCE
-	@flow/stage_key $$@ $(3) 'DESIGN,CLOCK TREE' $(2)/place.odb flow/post_cts.tcl $(4)
+	@flow/stage_key $$@ $(3) 'DESIGN,CLOCK TREE' $(2)/place.odb flow/pre_cts.tcl flow/post_cts.tcl \
+	  $$(wildcard flow/$(1)/post_cts.tcl flow/$(1)/capture_clock.tcl) $(4)
 
 $(2)/cts.odb: $(2)/cts.key
 	$$(call orfs,$(1)) do-4_1_cts do-4_cts

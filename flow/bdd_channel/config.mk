@@ -51,7 +51,8 @@ export BDD_SCAN_CHAINS        = $(BDD_FLOW)/bdd_channel/chains.tcl
 # CLOCK TREE
 export HOLD_SLACK_MARGIN      = 15
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(BDD_FLOW)/post_cts.tcl
+export PRE_CTS_TCL            = $(BDD_FLOW)/pre_cts.tcl
+export POST_CTS_TCL           = $(BDD_FLOW)/bdd_channel/post_cts.tcl
 export CTS_BUF_DISTANCE       = 60
 
 # ROUTING

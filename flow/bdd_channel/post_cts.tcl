@@ -1,0 +1,2 @@
+source $::env(BDD_FLOW)/bdd_channel/capture_clock.tcl
+source $::env(BDD_FLOW)/post_cts.tcl
