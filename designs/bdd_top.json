@@ -116,7 +116,8 @@
       "+test=rank",
       "+test=lowthr",
       "+test=backpressure",
-      "+test=boundary_lowdose_empty"
+      "+test=boundary_lowdose_empty",
+      "+test=fullscale"
     ]
   },
   "spec": "doc/plan.rst",

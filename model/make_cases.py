@@ -72,12 +72,16 @@ def lattice(origin, first, second, amplitude, falloff, margin=3.0, limit=None):
 
 # PROBE TEMPLATE
 
-def probe_template(center=(0.0, 0.0), radius=DISK_RADIUS):
+def probe_template(center=(0.0, 0.0), radius=DISK_RADIUS, peak=TEMPLATE_PEAK, most_negative=False):
     binned = disk_coverage(model.SIZE, center[0], center[1], radius / 2.0, wrap=True)
     spectrum = np.fft.fft2(binned)
-    scale = TEMPLATE_PEAK / max(np.abs(spectrum.real).max(), np.abs(spectrum.imag).max())
+    scale = peak / max(np.abs(spectrum.real).max(), np.abs(spectrum.imag).max())
     spectrum_re = np.floor(spectrum.real * scale + 0.5).astype(np.int64)
     spectrum_im = np.floor(spectrum.imag * scale + 0.5).astype(np.int64)
+    if most_negative:
+        # The lowest imaginary part becomes -32768, the one value whose
+        # conjugate saturates.
+        spectrum_im[np.unravel_index(np.argmin(spectrum_im), spectrum_im.shape)] = -32768
     return model.template_points(spectrum_re, spectrum_im)
 
 
@@ -330,6 +334,55 @@ def case_empty():
     return [sensor], points, threshold, power, results, disks
 
 
+def case_fullscale():
+    rng = np.random.default_rng(1114)
+    disks = []
+    for i in range(4):
+        for j in range(4):
+            disks.append((4.0 + 15.0 * i + rng.uniform(0, 1), 4.0 + 15.0 * j + rng.uniform(0, 1), rng.uniform(40, 80)))
+    sensor = sensor_frame(rng, disks, background=4.0, floor=1.0)
+
+    # The template uses the whole 16-bit range (1.0 is 16384). The seed was
+    # picked so that two peaks have grid values less than two map units
+    # apart, where an error of 2^14 in one partial grid moves the result.
+    points = probe_template(center=(-0.25, -0.25), peak=32767, most_negative=True)
+    set_template_point(points, (0, 8), 32767, -32767)
+
+    # The second frame adds lines on every eighth binned column, whose
+    # spectrum at column frequency 8 lies at 45 degrees. Against the template
+    # point above, the hybrid multiply reaches block exponent level 2.
+    grating = sensor_frame(None, [(20.3, 41.6, 80.0), (45.0, 12.2, 80.0)], noise=False, floor=1.0)
+    columns = np.arange(SENSOR)
+    grating[:, (columns // 2) % 8 == 1] += 100
+
+    power = 16
+    probe = model.process_pattern(model.split_quadrants(sensor), points, 0, power)
+    threshold = threshold_keeping([probe], 16)
+    results = run_frames([sensor, grating], points, threshold, power)
+    require(min(point[1] for point in points) == -32768, "fullscale has no imaginary part of -32768")
+    require(close_grids(results[0], 2 * 16384) >= 2, "fullscale has fewer than two close grid values")
+    require(sum(matches(results[0], disks)) == len(disks), "fullscale misses a disk")
+    require(any(entry["shift"] == 2 for entry in results[1]["passes"]), "fullscale never reaches level 2")
+    require(not model.unpack_record(results[1]["records"][0])["empty"], "fullscale grating frame has no peak")
+    return [sensor, grating], points, threshold, power, results, disks
+
+
+def set_template_point(points, frequency, re, im):
+    for taddr in range(len(points)):
+        row, col = model.taddr_position(taddr)
+        if (model.bitrev6(row), model.bitrev6(col)) == frequency:
+            points[taddr] = (re, im)
+
+
+def close_grids(result, limit):
+    count = 0
+    for refined in result["refined"]:
+        ranked = np.sort(refined["grid"].reshape(-1))[::-1]
+        if ranked[0] - ranked[1] < limit:
+            count += 1
+    return count
+
+
 CASES = [
     ("basic", case_basic),
     ("workload", case_workload),
@@ -340,6 +393,7 @@ CASES = [
     ("lowdose64", lambda: case_lowdose(64)),
     ("boundary", case_boundary),
     ("empty", case_empty),
+    ("fullscale", case_fullscale),
 ]
 
 

@@ -117,3 +117,25 @@ output_ns = [0.0, 2.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# COVERAGE EXCLUSIONS
+
+[[coverage.exclude]]
+module = "bdd_cmul"
+text = ["over_4 ? sign_4"]
+reason = "Operands stay within 8192 (block exponent) and 32768 (16-bit twiddle, template or kernel) at shift 14, and the hybrid gain keeps its product near 4096, so a rounded product never leaves 17 bits and over_4 never rises."
+
+[[coverage.exclude]]
+module = "bdd_sequencer"
+text = ["default: begin"]
+reason = "The state register only takes the five named codes and resets to STATE_IDLE."
+
+[[coverage.exclude]]
+module = "bdd_sorter"
+text = ["end else if (insert_valid) begin"]
+reason = "The array clock opens only for reset, clear or insert_valid, so the arm that does nothing needs the scan enable, which functional inputs hold at 0."
+
+[[coverage.exclude]]
+module = "bdd_rx_bin"
+text = ["end_pending_q ? end_good_q", "point_valid_q & ~(send_point & ~fifo_full)", "if (~end_pending_q)"]
+reason = "These arms act only while the link FIFO is full. The link pushes at most one binned point per two rx_clk cycles and the core side pops it within a few core_clk cycles, since capture words get a stall slot within eight cycles, so at the specified clock rates no more than two of its eight entries are used."

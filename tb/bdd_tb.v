@@ -1839,7 +1839,7 @@ module bdd_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "basic";
 
-    if (test_name == "basic" || test_name == "offsets" || test_name == "rank" || test_name == "lowthr")
+    if (test_name == "basic" || test_name == "offsets" || test_name == "rank" || test_name == "lowthr" || test_name == "fullscale")
       run_plain(test_name);
     else if (test_name == "workload")
       run_workload;
