@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+build=build/clock_report/selftest
+mkdir -p "$build"
+passed=0
+failed=0
+
+# Each case feeds run.sh a bad input and expects it to fail with the given
+# line.
+expect_fail() {
+  local name=$1 pattern=$2
+  shift 2
+  BUILD_DIR=$build/$name "$@" > "$build/$name.out" 2>&1
+  local status=$?
+  if [ $status -ne 0 ] && grep -qE "$pattern" "$build/$name.out"; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: status $status, no line matching '$pattern' (output in $build/$name.out)"
+    failed=$((failed + 1))
+  fi
+}
+
+# CASES
+placed=build/bdd_channel/place.odb
+echo "not a database" > "$build/garbage.odb"
+expect_fail no_input '^FAIL no database' bash scripts/clock_report/run.sh
+expect_fail missing '^FAIL .*not found' bash scripts/clock_report/run.sh build/none.odb
+expect_fail no_tool '^FAIL openroad not found' env PATH=/usr/bin:/bin bash scripts/clock_report/run.sh "$build/garbage.odb"
+expect_fail garbage '^FAIL .*session ended' bash scripts/clock_report/run.sh "$build/garbage.odb"
+if [ -f "$placed" ]; then
+  expect_fail timeout '^FAIL .*status 124' env SESSION_LIMIT=3 bash scripts/clock_report/run.sh "$placed"
+  expect_fail no_tree '^FAIL slow no clock tree' bash scripts/clock_report/run.sh "$placed"
+else
+  echo "FAIL no_tree and timeout: $placed not found"
+  failed=$((failed + 1))
+fi
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
