@@ -54,7 +54,7 @@ ci-steps:
 	scripts/ci_step channel-flow $(MAKE) --no-print-directory channel-global-place
 	scripts/ci_step flow_checks $(MAKE) --no-print-directory channel-ci
 	scripts/ci_step early-channel $(SIGNOFF) run signoff/bdd_channel.toml -j $(THREADS) --early build/bdd_channel/global_place.odb --out build/signoff/ci_early_channel
-	scripts/ci_step top-synth $(MAKE) --no-print-directory top-synth
+	scripts/ci_step top-synth $(MAKE) --no-print-directory CHANNEL_VIEW_STAGE=place top-synth
 	scripts/ci_step early-top $(SIGNOFF) run signoff/bdd_top.toml -j $(THREADS) --early build/bdd_top/synth.v --out build/signoff/ci_early_top
 
 CI_FUNCTION ?= lock,design,bench,mutants

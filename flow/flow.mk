@@ -137,11 +137,13 @@ $(CHANNEL)/place.odb: $(CHANNEL)/place.key
 
 $(eval $(call backend,bdd_channel,$(CHANNEL),$(CHANNEL_CONFIG),$(CHANNEL_SDC)))
 
-# Timing views and abstract of the channel, one corner a session. The top
-# starts from the placed channel's views (CHANNEL_VIEW_STAGE = place), and
-# the full build writes them again from the routed channel with its
-# extracted parasitics (CHANNEL_VIEW_STAGE = final).
-CHANNEL_VIEW_STAGE ?= place
+# Timing views and abstract of the channel, one corner a session, from the
+# channel after its clock tree (CHANNEL_VIEW_STAGE = cts) or routed with its
+# extracted parasitics (final, for the full build). CI synthesizes the top
+# on the placed channel's views (place), whose timing arcs leave the
+# unbuffered clock net's delay out of every output and are good for
+# synthesis only.
+CHANNEL_VIEW_STAGE ?= cts
 CHANNEL_VIEW_DB := $(CHANNEL)/$(CHANNEL_VIEW_STAGE).odb
 CHANNEL_VIEW_SPEF := $(if $(filter final,$(CHANNEL_VIEW_STAGE)),$(CURDIR)/$(CHANNEL)/results/6_final.spef)
 

@@ -21,9 +21,14 @@ set ::env(BDD_VIEWS) 1
 unset -nocomplain ::env(BDD_SCAN_FREE)
 source $::env(BDD_SDC_FILE)
 
-# Extracted parasitics for a routed database, else the placement estimate.
+# The model gives each output arc without the channel's clock insertion and
+# states the insertion on the clock pin, which the top adds once its clocks
+# are propagated. Written before the tree, the insertion is that of one
+# unbuffered net (about 3 ns at SS), and a top with ideal clocks then sees
+# the outputs that much early. So views are written from a database with its
+# tree: parasitics extracted for a routed one, estimated after the tree.
+set_propagated_clock [all_clocks]
 if {[info exists ::env(BDD_VIEW_SPEF)] && $::env(BDD_VIEW_SPEF) ne ""} {
-  set_propagated_clock [all_clocks]
   read_spef $::env(BDD_VIEW_SPEF)
 } else {
   estimate_parasitics -placement
