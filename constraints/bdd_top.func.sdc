@@ -154,3 +154,23 @@ set_max_delay -ignore_clock_latency 943 -from [get_clocks pclk] -to $core_copies
 set_false_path -hold -from [get_clocks pclk] -to $core_copies
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to $pclk_copies
 set_false_path -hold -from [get_clocks core_clk] -to $pclk_copies
+
+# CHANNEL CROSSINGS IN FLAT TIMING
+# With the channels timed flat (BDD_FLAT), their own link FIFO crossings
+# are bounded here as in the channel's constraints. As a macro the channel
+# keeps these bounds in its timing view, and the pins do not exist.
+if {[info exists ::env(BDD_FLAT)]} {
+  foreach channel {u_channel0 u_channel1 u_channel2 u_channel3} link {0 1 2 3} {
+    set write_pointer [get_pins $channel/u_link/u_fifo/u_wr_pointer_sync/stage1_q*/D]
+    set read_pointer [get_pins $channel/u_link/u_fifo/u_rd_pointer_sync/stage1_q*/D]
+    set fifo_output [get_pins $channel/u_link/u_fifo/out_data_q*/D]
+    # Gray-coded pointers, bounded by the destination period.
+    set_max_delay -ignore_clock_latency 943 -from [get_clocks rx_clk$link] -to $write_pointer
+    set_false_path -hold -from [get_clocks rx_clk$link] -to $write_pointer
+    set_max_delay -ignore_clock_latency 2500 -from [get_clocks core_clk] -to $read_pointer
+    set_false_path -hold -from [get_clocks core_clk] -to $read_pointer
+    # Entries are read two core cycles after the synchronized pointer passes them.
+    set_max_delay -ignore_clock_latency 943 -from [get_clocks rx_clk$link] -to $fifo_output
+    set_false_path -hold -from [get_clocks rx_clk$link] -to $fifo_output
+  }
+}

@@ -39,8 +39,13 @@ read_spef $::env(BDD_TOP_SPEF)
 foreach channel $channels {
   read_spef -path [get_full_name $channel] $::env(BDD_CHANNEL_SPEF)
 }
+set ::env(BDD_FLAT) 1
 source $::env(BDD_SDC)
-set_propagated_clock [all_clocks]
+
+# Placed levels have no tree yet and are timed with ideal clocks.
+if {![info exists ::env(BDD_IDEAL_CLOCKS)]} {
+  set_propagated_clock [all_clocks]
+}
 report_parasitic_annotation -report_unannotated > $::env(BDD_OUT)/annotation_$::env(BDD_MODE)_$::env(BDD_CORNER).rpt
 set file [open $::env(BDD_OUT)/annotation_$::env(BDD_MODE)_$::env(BDD_CORNER).rpt]
 set annotation [read $file]
