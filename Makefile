@@ -57,7 +57,7 @@ ci-steps:
 	scripts/ci_step top-synth $(MAKE) --no-print-directory CHANNEL_VIEW_STAGE=place top-synth
 	scripts/ci_step early-top $(SIGNOFF) run signoff/bdd_top.toml -j $(THREADS) --early build/bdd_top/synth.v --out build/signoff/ci_early_top
 
-CI_FUNCTION ?= lock,design,bench,mutants
+CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 # FULL BUILD, SIGN-OFF AND HAND-OFF VIEWS
 # The channel is routed first and its views are written again from the
