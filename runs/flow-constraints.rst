@@ -115,3 +115,32 @@ The views now come from the channel after its tree, with propagated clocks
 (``flow/write_views.tcl``), and the flat session bounds the channels' FIFO
 crossings (``BDD_FLAT`` in the top SDCs). Top-11 is top-10's RTL on
 channel-10's views.
+
+Top-11 on the channel's tree views placed at -40.5 ps (TNS -1.60 ns) in the
+top's own session, on the bank read into channels 0 and 3 and the copied
+set selects. ``make flat-timing-placed`` then timed both placed levels flat
+(review finding R8), func mode with ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flat, placed)
+     - SS
+     - FF
+   * - setup WNS, all paths (ps)
+     - -29.7
+     - +235.5
+   * - bank read, SRAM to the channel's port register (ps)
+     - -29.7
+     - +242.9
+   * - requests, channel port to SRAM pins and select copies (ps)
+     - -0.7
+     - +332.2
+   * - hold WNS (ps)
+     - +16.7
+     - -14.1 (SRAM inputs, before hold repair)
+
+The same session flagged 22,898 leaf cells without a Liberty cell: the
+placed netlists still held the tap and boundary cells. The export now
+leaves physical-only cells out, as the final netlists do. Shift mode met
+setup and hold at both corners.

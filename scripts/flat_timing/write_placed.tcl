@@ -6,4 +6,4 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(BDD_CHECK_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement -spef_file $::env(BDD_EXPORT).spef
-write_verilog $::env(BDD_EXPORT).v
+write_verilog -remove_cells [find_physical_only_masters] $::env(BDD_EXPORT).v
