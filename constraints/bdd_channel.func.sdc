@@ -69,10 +69,12 @@ set_input_delay {*}$outside -max 300 [get_ports {scan_in[0] scan_in[1]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[0] scan_in[1]}]
 set_output_delay {*}$outside -max 400 [get_ports {scan_out[0] scan_out[1]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[0] scan_out[1]}]
-set_input_delay -clock rx_clk -max 800 [get_ports {scan_in[2]}]
-set_input_delay -clock rx_clk -min 0 [get_ports {scan_in[2]}]
-set_output_delay -clock rx_clk -max 800 [get_ports {scan_out[2]}]
-set_output_delay -clock rx_clk -min 0 [get_ports {scan_out[2]}]
+# The rx_clk chain counts from its registers' mean clock arrival too.
+set rx_outside [at_mean_arrival rx_clk]
+set_input_delay {*}$rx_outside -max 800 [get_ports {scan_in[2]}]
+set_input_delay {*}$rx_outside -min 0 [get_ports {scan_in[2]}]
+set_output_delay {*}$rx_outside -max 800 [get_ports {scan_out[2]}]
+set_output_delay {*}$rx_outside -min 0 [get_ports {scan_out[2]}]
 
 # LINK RESET
 set link_reset_rx [get_pins u_link/u_link_reset_rx/stage1_q*/D]

@@ -566,6 +566,17 @@ take about 15,300 cycles and the refinement 2,266 cycles a peak, so a
 pattern would need about 51,000 cycles against the limit of 46,000. Both
 levels stay under the specification's cell ceilings (52,000 and 34,000).
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit d374837. Later RTL changes need a reason from a
+report, a review finding or a failing test. At freeze the channel placed
+(run channel-9) with 6,448 um2 of standard cells in a core of 11,494 um2,
+56.1% utilization, 45,131 cells of which 0.0% SLVT. Its outline of 99.792 x
+119.88 um follows from the scanned netlist's area at 58% (``flow/bdd_channel/outline.tcl``);
+placement's own repairs then moved the placed area 1.9 points below the
+target, within the floorplan check's three points.
+
 Floorplan
 ---------
 

@@ -48,7 +48,7 @@ FORCE:
 # to DIR/results.
 define backend
 $(2)/cts.key: $(2)/place.odb FORCE
-	@flow/stage_key $$@ $(3) 'DESIGN,CLOCK TREE' $(2)/place.odb flow/pre_cts.tcl flow/post_cts.tcl \
+	@flow/stage_key $$@ $(3) 'DESIGN,CLOCK TREE' $(2)/place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/port_buffers.tcl \
 	  $$(wildcard flow/$(1)/post_cts.tcl flow/$(1)/capture_clock.tcl) $(4)
 
 $(2)/cts.odb: $(2)/cts.key

@@ -1,3 +1,5 @@
+source $::env(BDD_FLOW)/port_buffers.tcl
+
 # PORT BUDGETS ON THE BUILT TREE
 # The SDC is read again now that the tree exists, so that at_mean_arrival
 # moves the port budgets to the registers' mean clock arrival.

@@ -63,3 +63,37 @@ input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# The channel's bench is the top's testbench, which needs the SRAM model.
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in and stitched by the flow after synthesis; the RTL only carries the ports."
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.u_fifo.rd_binary_q[3]", "u_link.u_fifo.rd_gray_q", "u_link.u_fifo.wr_binary_q[3]", "u_link.u_fifo.wr_gray_q"]
+reason = "Gray-coded link FIFO pointers into two-flop synchronizers; synthesis shares each pointer's top bit between its binary and Gray registers, which are equal."
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_link.u_link_reset_core.stage1_q", "u_link.u_link_reset_rx.stage1_q"]
+reason = "The asynchronous link reset reaches only its reset synchronizers in core_clk and rx_clk."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_link.u_core_reset_rx.stage1_q"]
+reason = "The core reset, synchronous to core_clk, is synchronized once more into rx_clk."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.u_fifo.entry_q"]
+to = ["u_link.u_fifo.out_data_q"]
+reason = "A FIFO entry is read into core_clk only after the synchronized write pointer has passed it."

@@ -50,6 +50,7 @@ export BDD_SCAN_CHAINS        = $(BDD_FLOW)/bdd_channel/chains.tcl
 
 # CLOCK TREE
 export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(BDD_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(BDD_FLOW)/bdd_channel/post_cts.tcl
