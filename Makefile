@@ -88,8 +88,6 @@ signoff:
 	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step utilization $(MAKE) --no-print-directory utilization \
 	  UTILIZATION_CHANNEL=build/bdd_channel/place.odb UTILIZATION_TOP=
 	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step slvt $(MAKE) --no-print-directory utilization UTILIZATION_MAX=1.0
-	$(PYTHON) scripts/signoff_csv build/signoff/bdd_channel/report.json build/signoff/bdd_top/report.json \
-	  $(SIGNOFF_STEPS)/results.txt > build/signoff/signoff.csv
 	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_summary
 
 # Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist,

@@ -118,6 +118,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in and stitched by the flow after synthesis; the RTL only carries the ports."
+
 # COVERAGE EXCLUSIONS
 
 [[coverage.exclude]]

@@ -60,6 +60,10 @@ export SETUP_SLACK_MARGIN     = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(BDD_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(BDD_FLOW)/post_cts.tcl
+# The stock tree leaves the SRAMs about 130 ps behind the channels' flops
+# (run top-12), so several hundred bank paths fail after the tree. The
+# repairs work on the worst tenth of them, to keep the stage's time bounded.
+export TNS_END_PERCENT        = 10
 
 # ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
