@@ -87,7 +87,7 @@ signoff:
 	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step flat-timing $(MAKE) --no-print-directory flat-timing
 	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step utilization $(MAKE) --no-print-directory utilization \
 	  UTILIZATION_CHANNEL=build/bdd_channel/place.odb UTILIZATION_TOP=
-	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step slvt $(MAKE) --no-print-directory utilization UTILIZATION_MAX=1.0
+	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step slvt $(MAKE) --no-print-directory utilization UTILIZATION_MAX=0.99
 	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_summary
 
 # Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist,
@@ -104,6 +104,9 @@ views: layouts
 	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/ && \
 	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
 	done
+	$(MAKE) --no-print-directory lane-skew
+	cp build/lane_skew/run/bdd_top_slow.txt $(HANDOFF)/bdd_top/lane_skew_slow.txt
+	cp build/lane_skew/run/bdd_top_fast.txt $(HANDOFF)/bdd_top/lane_skew_fast.txt
 
 -include flow/flow.mk
 -include scripts/reset_xcheck/reset_xcheck.mk scripts/scan_flush/scan_flush.mk

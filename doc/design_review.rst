@@ -81,18 +81,20 @@ First review
      - high
      - Four logic levels in the select tree, read trunks on M6, SRAM clocks
        up to 80 ps early within the block skew.
-     - flat placed timing of the bank read, address and write paths (not
-       run yet); the top's own placed timing (run top-8) misses by 308 ps on
-       this path, through the fanout of the bank's set select
+     - flat placed timing (``make flat-timing-placed``, run top-11): bank
+       read -29.7 ps, requests -0.7 ps at SS with ideal clocks, within the
+       -47 ps placement target; routed flat timing (run top-13) fails the
+       bank read by 140.5 ps, since the top's tree clocks the SRAMs about
+       130 ps late (open)
    * - R9
      - A 42 um crossbar band carries about 1,350 wires across a vertical cut
        against 1,148 tracks after derate.
      - high
      - Read trunks over the SRAM row on M6; band sized from its cut count,
        about 50 um.
-     - top global route overflow and congestion map (not run yet);
-       ``scripts/check_floorplan.tcl`` (band height against cut count: 1,290
-       nets against 1,258 allowed in run top-8, open)
+     - top global route (run top-13): no overflow on any layer, M4 at
+       13.7% and M6 at 16.9%; ``scripts/check_floorplan.tcl`` on top-11:
+       1,182 nets across the 85.3 um band's centre cut, 1,400 allowed
    * - R10
      - Separate hybrid multipliers would need about 7,500 cells against
        3,500.

@@ -10,7 +10,7 @@ Views
 -----
 
 ``make views`` builds, from a clean checkout, the hand-off set under
-``build/views/``:
+``build/handoff/bdd_top/`` and ``build/handoff/bdd_channel/``:
 
 .. list-table::
    :header-rows: 1
@@ -18,21 +18,26 @@ Views
    * - View
      - Files
    * - layout
-     - ``bdd_top.gds``, ``bdd_channel.gds``
+     - ``bdd_top.gds`` (the channels merged in), ``bdd_channel.gds``
    * - abstract
      - ``bdd_top.lef``, ``bdd_channel.lef``
    * - timing
-     - ``bdd_top_slow.lib``, ``bdd_top_fast.lib`` (and the channel's), one
-       corner per tool session
+     - ``bdd_top_slow.lib``, ``bdd_top_fast.lib``, ``bdd_top_typ.lib`` and
+       the channel's, each written in a tool session of its own
    * - netlist
      - ``bdd_top.v``, ``bdd_channel.v`` (scan stitched)
    * - parasitics
-     - ``bdd_top_slow.spef``, ``bdd_top_fast.spef`` and the channel's
+     - ``bdd_top.spef``, ``bdd_channel.spef`` (one extraction serves SS and
+       FF, since the kit has one set of RC rules)
    * - constraints
-     - ``bdd_top.func.sdc``, ``bdd_top.shift.sdc``
+     - ``bdd_top.func.sdc``, ``bdd_top.shift.sdc`` and the channel's
    * - lane table
-     - ``lane_skew.csv``, each lane's data arrival against its clock at the
-       capture flop, at SS and FF
+     - ``lane_skew_slow.txt``, ``lane_skew_fast.txt``: each lane's data
+       arrival against its clock at the capture flop
+
+The constraints source the sign-off command's ``sdc.tcl`` for the port
+budgets that count from the registers' mean clock arrival
+(``at_mean_arrival``).
 
 The SRAM views are the kit's and are not delivered. Figures that rest on
 the SRAM's typical-only timing view are estimates.

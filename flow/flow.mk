@@ -99,7 +99,8 @@ channel-route: $(CHANNEL)/route.odb
 channel-final: $(CHANNEL)/final.odb
 
 # The SDC enters at the floorplan stage, so that a change of constraints
-# does not repeat synthesis.
+# does not repeat synthesis. The constraints that the floorplan stage
+# writes key the later stages, since the database does not hold them.
 $(CHANNEL)/synth.key: FORCE
 	@flow/stage_key $@ $(CHANNEL_CONFIG) DESIGN,SYNTHESIS $(CHANNEL_RTL)
 
@@ -117,10 +118,11 @@ $(CHANNEL)/floorplan.odb: $(CHANNEL)/floorplan.key
 	cp constraints/bdd_channel.func.sdc $(CHANNEL_RESULTS)/1_2_yosys.sdc
 	$(call orfs,bdd_channel) do-1_synth do-floorplan
 	cp $(CHANNEL_REPORTS)/outline.rpt $(CHANNEL)/outline.rpt
+	cp $(CHANNEL_RESULTS)/2_floorplan.sdc $(CHANNEL)/floorplan.sdc
 	cp $(CHANNEL_RESULTS)/2_floorplan.odb $@
 
 $(CHANNEL)/global_place.key: $(CHANNEL)/floorplan.odb FORCE
-	@flow/stage_key $@ $(CHANNEL_CONFIG) DESIGN,PLACEMENT $(CHANNEL)/floorplan.odb \
+	@flow/stage_key $@ $(CHANNEL_CONFIG) DESIGN,PLACEMENT $(CHANNEL)/floorplan.odb $(CHANNEL)/floorplan.sdc \
 	  flow/clock_root.tcl flow/scan_stitch.tcl flow/bdd_channel/chains.tcl flow/bdd_channel/capture.tcl
 
 $(CHANNEL)/global_place.odb: $(CHANNEL)/global_place.key
@@ -209,10 +211,11 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.key
 	cp $(TOP_RESULTS)/2_1_floorplan.odb $(TOP_RESULTS)/2_2_floorplan_macro.odb
 	$(call orfs,bdd_top) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 	cp $(TOP_REPORTS)/outline.rpt $(TOP)/outline.rpt
+	cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP)/floorplan.sdc
 	cp $(TOP_RESULTS)/2_floorplan.odb $@
 
 $(TOP)/global_place.key: $(TOP)/floorplan.odb FORCE
-	@flow/stage_key $@ $(TOP_CONFIG) DESIGN,PLACEMENT $(TOP)/floorplan.odb \
+	@flow/stage_key $@ $(TOP_CONFIG) DESIGN,PLACEMENT $(TOP)/floorplan.odb $(TOP)/floorplan.sdc \
 	  flow/clock_root.tcl flow/scan_stitch.tcl flow/bdd_top/chains.tcl
 
 $(TOP)/global_place.odb: $(TOP)/global_place.key

@@ -108,3 +108,91 @@ that the stage does not produce.
      - n/r
      - n/r
      - `bench-bring-up <bench-bring-up.rst>`_
+   * - channel-9
+     - channel
+     - 190323f (RTL d1f1f01), constraints read again after the scan swap
+     - global route
+     - +53.7 (placed); +0.09 after the repairs at global route
+     - 0.00
+     - +15.0 after hold repair (3,638 buffers)
+     - 0
+     - n/r
+     - 6,448 placed
+     - `flow-constraints <flow-constraints.rst>`_
+   * - channel-10
+     - channel
+     - ae20a12
+     - GDS
+     - +11.0 at global route; -17.9 at sign-off (2 endpoints)
+     - -0.02 at sign-off
+     - met at sign-off
+     - 0
+     - 0
+     - 7,041 (sign-off)
+     - `first-full-pass <first-full-pass.rst>`_
+   * - top-9
+     - top
+     - c616541 (top RTL d1f1f01)
+     - detailed place
+     - -59.1 (view with a 3 ns clock, see record)
+     - -3.62
+     - -14
+     - n/r
+     - n/r
+     - n/r
+     - `flow-constraints <flow-constraints.rst>`_
+   * - top-10
+     - top
+     - d374837
+     - detailed place
+     - +8.8 (same view)
+     - 0.00
+     - -14
+     - n/r
+     - n/r
+     - n/r
+     - `flow-constraints <flow-constraints.rst>`_
+   * - top-11
+     - top
+     - 5de945a, channel-10's tree views
+     - detailed place
+     - -40.5; flat with the channels -29.7
+     - -1.60
+     - -14; flat +16.7 at SS, -14.1 at FF
+     - n/r
+     - n/r
+     - n/r
+     - `flow-constraints <flow-constraints.rst>`_
+   * - channel-11
+     - channel
+     - 9da328f
+     - GDS, sign-off
+     - +26.3 (sign-off)
+     - 0.00
+     - +7.7 (sign-off)
+     - 0
+     - 0
+     - 7,019 (sign-off)
+     - `first-full-pass <first-full-pass.rst>`_
+   * - top-12
+     - top
+     - 5de945a, channel-10's routed views
+     - clock tree (stopped)
+     - -200 after the tree
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `first-full-pass <first-full-pass.rst>`_
+   * - top-13
+     - top
+     - 550550b, channel-10's routed views
+     - GDS, sign-off
+     - -103 (sign-off); flat -577.6
+     - see record
+     - flat -525.2
+     - 0
+     - 0
+     - n/r
+     - `first-full-pass <first-full-pass.rst>`_

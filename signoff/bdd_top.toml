@@ -118,6 +118,75 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+[[allow]]
+what = "constant_output"
+names = ["pk_data[32]", "pk_data[33]", "pk_data[34]", "pk_data[35]"]
+reason = "Bits 35 to 32 of a peak record are reserved and always 0 (interface specification, record format)."
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "Registers are 32-bit words, so the byte offset is not decoded; the slave takes each access in its setup phase and holds apb_pready low until it is done, so penable carries no information for it."
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.cfg_ack_q", "u_apb.cfg_req_q", "u_apb.status_ack_q", "u_apb.status_req_q", "u_apb.tile_ack_q", "u_apb.tile_req_q"]
+reason = "Request and acknowledge toggles of the APB handshakes, each into a two-flop synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1_q"]
+reason = "The core reset pin reaches only its reset synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1_q"]
+reason = "The APB reset pin reaches only its reset synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset_sync.stage2_q", "u_core_reset_sync.stage2_q"]
+reason = "Either domain's synchronized reset clears both sides of every APB crossing, as the interface specification requires; it reaches the other domain only through its synchronizers."
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n*"]
+to = ["u_channel*.rx_rst_n"]
+reason = "Each link reset goes straight to its channel, where it meets only the link's reset synchronizers (checked in the channel's own sign-off run)."
+
+[[crossing]]
+scheme = "other"
+from = ["g_channel_reset[*].copy_q"]
+to = ["u_channel*.core_rst_n"]
+reason = "Each channel's copy of the synchronized core reset; the channel synchronizes it once more into rx_clk (checked in the channel's own sign-off run)."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.xfer_data_q", "u_apb.xfer_bank_q", "u_apb.xfer_addr_q"]
+to = ["u_apb.tmpl_data_q", "u_apb.tmpl_bank_q", "u_apb.tmpl_addr_q"]
+reason = "Template words are held in pclk and taken into core_clk only after the synchronized tile request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.tile_error_q"]
+to = ["u_apb.template_lost_q"]
+reason = "Held in core_clk and read into pclk only after the synchronized tile acknowledge."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.status_hold_q"]
+to = ["u_apb.cycles_q", "u_apb.drops_q", "u_apb.frames_q", "u_apb.halted_q", "u_apb.patterns_q"]
+reason = "Status counters are held in core_clk and copied into pclk only after the synchronized status request."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_threshold_q", "u_apb.hold_run_q", "u_apb.hold_power_q"]
+to = ["u_apb.cfg_threshold_q", "u_apb.cfg_run_q", "u_apb.cfg_power_q"]
+reason = "Configuration is held in pclk and taken into core_clk only after the synchronized configuration request."
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
