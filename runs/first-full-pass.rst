@@ -112,8 +112,18 @@ their capacity), and detailed routing ended clean:
    Total 10643197 1204619 11.32% 0 / 0 / 0
    [INFO DRT-0199]   Number of violations = 0.
 
-Sign-off of top-13 (``signoff run signoff/bdd_top.toml --record``), the
-channels timed by their views:
+Sign-off of top-13 (``signoff run signoff/bdd_top.toml --record``, 49
+minutes at 6 threads, of which DRC took 48), the channels timed by their
+views, passed 19 checks, DRC and LVS among them:
+
+::
+
+   figures: synth_cells=19142 die_area_um2=1.3706e+05 cell_area_um2=3725.2
+   power_mw=199.24 period_ns=0.943 setup_slack_ns=-0.10296 hold_slack_ns=0.009757
+   SIGNOFF FAIL bdd_top (not signed off): 19 passed; failed: structure,
+   crossings, clocks, electrical, exceptions, levels; open: mutants, gatesim, slack
+
+The items that failed or stay open:
 
 - setup -103 ps at SS, 528 of 8,492 endpoints, from
   ``u_bank3/u_sram1/u_ram/rd_out[48]`` to ``u_channel0/mem_rd_data[48]``;
@@ -125,9 +135,16 @@ channels timed by their views:
   reserved record bits 35 to 32, the byte offset and penable of APB, the
   top's crossing schemes, and the bounds into the channels' rx_clk that only
   flat timing sees. The configuration now lists the first two and guards
-  the last with ``BDD_FLAT``; these three were not run again.
-- gatesim: as for the channel, the link assertions fire at the first
-  edges, before any reset edge.
+  the last with ``BDD_FLAT``, and a run of these three checks alone on the
+  same layout then passed (structure 7 of 7, crossings 12 of 12,
+  exceptions 3 of 3). Two crossing entries (the link resets and the
+  channels' core reset copies, both into the channel macros) are taken on
+  their reasons and printed as not verified.
+- gatesim: as for the channel, assertions fire at the first edges, before
+  any reset edge (here the link's, in every start);
+- levels: it read the channel's first sign-off run (FAIL, on a pending row
+  that nothing failed under any more); the channel's recorded run is OPEN;
+- mutants: 25 of 30 over all modules, as in CI.
 
 Our own scripts on top-13 with channel-11:
 
