@@ -49,7 +49,7 @@ FORCE:
 define backend
 $(2)/cts.key: $(2)/place.odb FORCE
 	@flow/stage_key $$@ $(3) 'DESIGN,CLOCK TREE' $(2)/place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/port_buffers.tcl \
-	  $$(wildcard flow/$(1)/post_cts.tcl flow/$(1)/capture_clock.tcl) $(4)
+	  $$(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl flow/$(1)/capture_clock.tcl flow/$(1)/clock_tree.tcl) $(4)
 
 $(2)/cts.odb: $(2)/cts.key
 	$$(call orfs,$(1)) do-4_1_cts do-4_cts
@@ -162,6 +162,19 @@ $(CHANNEL)/views/bdd_channel.lef: $(CHANNEL)/views.key
 	  BDD_VIEW_CORNER=typ BDD_VIEWS_DIR=$(CURDIR)/$(CHANNEL)/views BDD_VIEW_SPEF=$(CHANNEL_VIEW_SPEF)
 	$(if $(CHANNEL_VIEW_SPEF),cp $(CHANNEL)/results/6_final.gds $(CHANNEL)/views/bdd_channel.gds)
 
+# The channel's own clock figures at SS and FF, which the top's tree reads
+# to hold its registers at the channel's registers. The clock report's
+# verdicts are judged later in sign-off; here only its figures are taken.
+CHANNEL_CLOCKS := $(CHANNEL)/views/clock_slow.txt $(CHANNEL)/views/clock_fast.txt
+CHANNEL_CLOCK_DB := $(if $(CHANNEL_VIEW_SPEF),$(CHANNEL)/results/6_final.odb,$(CHANNEL_VIEW_DB))
+
+$(CHANNEL)/views/clock_slow.txt: $(CHANNEL)/views/bdd_channel.lef
+	-BUILD_DIR=$(CHANNEL)/clock bash scripts/clock_report/run.sh $(CHANNEL_CLOCK_DB)
+	cp $(CHANNEL)/clock/bdd_channel_slow.txt $(CHANNEL)/views/clock_slow.txt
+	cp $(CHANNEL)/clock/bdd_channel_fast.txt $(CHANNEL)/views/clock_fast.txt
+
+$(CHANNEL)/views/clock_fast.txt: $(CHANNEL)/views/clock_slow.txt
+
 # What CI holds the globally placed channel to: constraints, supplies and
 # macros, then the floorplan and scan targets.
 channel-ci: $(CHANNEL)/global_place.odb
@@ -230,7 +243,8 @@ $(TOP)/place.odb: $(TOP)/place.key
 	$(call orfs,bdd_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(TOP_RESULTS)/3_place.odb $@
 
-$(eval $(call backend,bdd_top,$(TOP),$(TOP_CONFIG),$(TOP_SDC)))
+$(TOP)/cts.key: $(CHANNEL_CLOCKS)
+$(eval $(call backend,bdd_top,$(TOP),$(TOP_CONFIG),$(TOP_SDC) $(CHANNEL_CLOCKS)))
 
 # Timing views and abstract of the routed top, for the chip, one corner a
 # session.

@@ -25,3 +25,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline at RTL freeze: 99.792 x 119.88 um, the core holding the scanned
+# netlist's cell area at 58% utilization. The outline stays fixed from here.
+[[goal]]
+figure = "die_area_um2"
+max = 11964

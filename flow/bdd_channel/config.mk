@@ -38,7 +38,9 @@ export PDN_TCL            = $(BDD_FLOW)/bdd_channel/pdn.tcl
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M6
 export BDD_UTILIZATION    = 0.58
-export BDD_CHANNEL_WIDTH  = 100
+# The outline at RTL freeze (run channel-9): the scanned netlist's cell
+# area at 58% utilization gave 99.792 x 119.88 um. It stays fixed.
+export BDD_CHANNEL_DIE    = 99.792 119.880
 
 # PLACEMENT
 export GPL_TIMING_DRIVEN      = 1

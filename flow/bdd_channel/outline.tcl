@@ -23,17 +23,24 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The width follows the bank pitch of the top, on a grid that keeps the
-# channel's sites and M5 tracks aligned wherever the top places it.
+# The outline is fixed at its RTL-freeze values (BDD_CHANNEL_DIE, in the
+# flow settings), so that a later netlist change cannot move it. The width
+# follows the bank pitch of the top, on a grid that keeps the channel's
+# sites and M5 tracks aligned wherever the top places it. The derivation
+# that set it at freeze, the scanned cell area at the target utilization,
+# is still worked out and reported beside it.
 set utilization $::env(BDD_UTILIZATION)
 set grid 0.432
 set row 0.27
 set margin 1.08
-set width [expr {floor($::env(BDD_CHANNEL_WIDTH) / $grid) * $grid}]
+lassign $::env(BDD_CHANNEL_DIE) width height
 set core_width [expr {$width - 2 * $margin}]
-set rows [expr {int(ceil($logic / $utilization / $core_width / $row))}]
-set core_height [expr {$rows * $row}]
-set height [expr {$core_height + 2 * $margin}]
+set core_height [expr {$height - 2 * $margin}]
+if {abs($width / $grid - round($width / $grid)) > 1e-6 || abs($core_height / $row - round($core_height / $row)) > 1e-6} {
+  utl::error FLW 904 "outline $width x $height is off the site and track grid"
+}
+set derived_rows [expr {int(ceil($logic / $utilization / $core_width / $row))}]
+set derived_height [expr {$derived_rows * $row + 2 * $margin}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
@@ -48,6 +55,7 @@ foreach {label value} [list \
   "target utilization" $utilization \
   "core (um)" [format "%.3f x %.3f" $core_width $core_height] \
   "die (um)" [format "%.3f x %.3f" $width $height] \
+  "die at the target (um)" [format "%.3f x %.3f" $width $derived_height] \
   "utilization of the core" [format %.4f [expr {$logic / $core_width / $core_height}]]] {
   puts $report [format "%-28s %s" $label $value]
   utl::info FLW 903 [format "%-28s %s" $label $value]

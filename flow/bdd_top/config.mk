@@ -15,7 +15,8 @@ export SDC_FILE      = $(BDD_ROOT)/constraints/bdd_top.func.sdc
 export BDD_SDC_FILE  = $(SDC_FILE)
 export BDD_SCAN_FREE = 1
 
-BDD_CHANNEL_VIEWS = $(BDD_ROOT)/build/bdd_channel/views
+BDD_CHANNEL_VIEWS ?= $(BDD_ROOT)/build/bdd_channel/views
+export BDD_CHANNEL_VIEWS
 BDD_SRAM          = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(BDD_CHANNEL_VIEWS)/bdd_channel.lef
 export ADDITIONAL_LIBS = $(BDD_SRAM) $(BDD_CHANNEL_VIEWS)/bdd_channel_slow.lib
@@ -58,12 +59,8 @@ export BDD_SCAN_CHAINS        = $(BDD_FLOW)/bdd_top/chains.tcl
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 30
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(BDD_FLOW)/pre_cts.tcl
-export POST_CTS_TCL           = $(BDD_FLOW)/post_cts.tcl
-# The stock tree leaves the SRAMs about 130 ps behind the channels' flops
-# (run top-12), so several hundred bank paths fail after the tree. The
-# repairs work on the worst tenth of them, to keep the stage's time bounded.
-export TNS_END_PERCENT        = 10
+export PRE_CTS_TCL            = $(BDD_FLOW)/bdd_top/pre_cts.tcl
+export POST_CTS_TCL           = $(BDD_FLOW)/bdd_top/post_cts.tcl
 
 # ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

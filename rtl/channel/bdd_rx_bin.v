@@ -208,9 +208,21 @@ module bdd_rx_bin (
     end
   end
 
+  // CHECK ARMING
+  // The checks below judge nothing until the reset has been seen asserted:
+  // registers start at arbitrary values in gate-level simulation, and the
+  // reset sequence is the first state that the bench defines.
+  reg checks_armed = 1'b0;
+
+  always @(posedge rx_clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // CHECKS
   always @(posedge rx_clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (begin_point_q + close_point_q + point_valid_q <= 2'd1);
       assert (~(end_pending_q & close_point_q & ~start_pending_q));
     end

@@ -12,6 +12,18 @@ module bdd_reduce (
   output [1:0]   red_v
 );
 
+  // CHECK ARMING
+  // The checks below judge nothing until the reset has been seen asserted:
+  // registers start at arbitrary values in gate-level simulation, and the
+  // reset sequence is the first state that the bench defines.
+  reg checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // GATED CLOCK
   reg  input_valid;
   reg  pair_valid;
@@ -50,7 +62,7 @@ module bdd_reduce (
   end
 
   always @(posedge clk) begin
-    if (rst_n && !hold) begin
+    if (rst_n && checks_armed && !hold) begin
       assert ((ref_valid == 4'b0000) || (ref_valid == 4'b1111));
       assert (!ref_valid[0] || ((ref_index[7:4] == ref_index[3:0]) && (ref_index[11:8] == ref_index[3:0]) && (ref_index[15:12] == ref_index[3:0])));
     end

@@ -27,6 +27,18 @@ module bdd_xbar (
   input  [511:0]  bank_rd_data
 );
 
+  // CHECK ARMING
+  // The checks below judge nothing until the reset has been seen asserted:
+  // registers start at arbitrary values in gate-level simulation, and the
+  // reset sequence is the first state that the bench defines.
+  reg checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   genvar bank;
   genvar set;
   genvar channel;
@@ -54,7 +66,7 @@ module bdd_xbar (
       assign bank_wdata[128*bank +: 128] = data;
 
       always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
           assert ((bank_write & (bank_write - 4'd1)) == 4'd0);
         end
       end
@@ -103,7 +115,7 @@ module bdd_xbar (
 
         // CONFLICT CHECK
         always @(posedge clk) begin
-          if (rst_n) begin
+          if (rst_n && checks_armed) begin
             assert ((hits & (hits - 9'd1)) == 9'd0);
           end
         end
@@ -111,7 +123,7 @@ module bdd_xbar (
 
       // The bank has one set select, so it serves one read a cycle.
       always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
           assert ((bank_read & (bank_read - 4'd1)) == 4'd0);
         end
       end
@@ -153,7 +165,7 @@ module bdd_xbar (
   generate
     for (channel = 0; channel < 4; channel = channel + 1) begin : g_write_check
       always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
           assert (!(wr_en[channel] && wr_set[2*channel +: 2] == 2'd3));
         end
       end

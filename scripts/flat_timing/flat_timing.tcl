@@ -40,9 +40,17 @@ foreach channel $channels {
   read_spef -path [get_full_name $channel] $::env(BDD_CHANNEL_SPEF)
 }
 set ::env(BDD_FLAT) 1
-source $::env(BDD_SDC)
 
-# Placed levels have no tree yet and are timed with ideal clocks.
+# Placed levels have no tree yet and are timed with ideal clocks. With a
+# tree, the constraints are read as sign-off reads them, with the tree
+# built: at_mean_arrival then sets each port budget at the registers' mean
+# clock arrival. Read with ideal clocks, every port budget started at 0,
+# half a cycle ahead of the registers (run top-13: hold -525.2 ps on
+# scan_in[12], which is no failure of the layout).
+if {![info exists ::env(BDD_IDEAL_CLOCKS)]} {
+  set ::clock_tree_built 1
+}
+source $::env(BDD_SDC)
 if {![info exists ::env(BDD_IDEAL_CLOCKS)]} {
   set_propagated_clock [all_clocks]
 }
