@@ -132,9 +132,14 @@ module bdd_apb_regs (
     end
   end
 
+  // The read data is cleared by reset as well. The pclk scan chain ends on
+  // one of its flops, and scan_out must be known once reset has acted.
   always @(posedge pclk) begin
-    if (respond)
+    if (!p_rst_n) begin
+      prdata_q <= 32'd0;
+    end else if (respond) begin
       prdata_q <= pwrite ? 32'd0 : read_value;
+    end
   end
 
   // The answer is prepared in the setup phase and relies on the access phase
