@@ -74,7 +74,7 @@ proc channel_insertion {corner} {
 
 proc top_register_clocks {} {
   set pins {}
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [all_registers -rise_clock core_clk -clock_pins] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
     if {![string match {ICG*} $master] && $master ne "bdd_channel" && ![string match fakeram* $master]} {
       lappend pins $pin
@@ -179,6 +179,75 @@ proc sram_h {name input points y} {
 }
 sram_h sram_clock $core_net $points $h_y
 
+# LATE LEAVES
+# Leaves in the SRAM row's gaps came about 55 ps after the median register
+# (trial on top-13's placement), at the far end of long branches that one
+# buffer drives to several leaves. The late leaves of a branch get a copy
+# of its buffer, beside it or halfway to them, kept where it brings them
+# at least 10 ps earlier. Leaves fed by a clock gate stay.
+set register_pins [top_register_clocks]
+set corners [dict keys [clock_arrival $register_pins]]
+set slow [slow_corner $corners]
+estimate_parasitics -placement
+set by_leaf {}
+set times {}
+foreach pin $register_pins {
+  lappend times [dict get [clock_arrival [list $pin]] $slow]
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    dict lappend by_leaf [[$driver getInst] getName] $pin
+  }
+}
+set median [lindex [lsort -real $times] [expr {[llength $times] / 2}]]
+set late_leaves {}
+set late_pins {}
+dict for {name pins} $by_leaf {
+  set input [[$block findInst $name] findITerm A]
+  if {$input eq "NULL" || [dict get [clock_arrival $pins] $slow] - $median < 25e-12} {
+    continue
+  }
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    dict lappend late_leaves [[$driver getInst] getName] $input
+    dict lappend late_pins [[$driver getInst] getName] {*}$pins
+  }
+}
+set split 0
+dict for {name inputs} $late_leaves {
+  set pins [dict get $late_pins $name]
+  set before [dict get [clock_arrival $pins] $slow]
+  set parent [$block findInst $name]
+  set feed [[lindex $inputs 0] getNet]
+  lassign [$parent getLocation] x y
+  set leaf_x 0
+  set leaf_y 0
+  foreach input $inputs {
+    lassign [[$input getInst] getLocation] lx ly
+    set leaf_x [expr {$leaf_x + $lx / [llength $inputs]}]
+    set leaf_y [expr {$leaf_y + $ly / [llength $inputs]}]
+  }
+  foreach {bx by} [list $x $y [expr {($x + $leaf_x) / 2}] [expr {($y + $leaf_y) / 2}]] {
+    set net [clock_buffer ${name}_split [[$parent findITerm A] getNet] $bx $by [$parent getMaster]]
+    foreach input $inputs {
+      $input disconnect
+      $input connect $net
+    }
+    estimate_parasitics -placement
+    if {[dict get [clock_arrival $pins] $slow] <= $before - 10e-12} {
+      incr split
+      break
+    }
+    foreach input $inputs {
+      $input disconnect
+      $input connect $feed
+    }
+    odb::dbInst_destroy [$block findInst ${name}_split]
+    odb::dbNet_destroy $net
+    estimate_parasitics -placement
+  }
+}
+utl::info FLW 960 "Late leaves: [dict size $late_leaves] branches late, $split given a buffer of their own"
+
 # BALANCE
 # The register tree and the SRAM H share a chain at the pin, which holds
 # the top's registers at the channels' registers at SS: the channel pins'
@@ -186,10 +255,6 @@ sram_h sram_clock $core_net $points $h_y
 # its own until it meets the top's registers, never later.
 set channel_pins [sta_pins $channels]
 set sram_pins [sta_pins $srams]
-set register_pins [top_register_clocks]
-set corners [dict keys [clock_arrival $register_pins]]
-set slow [slow_corner $corners]
-
 proc offsets {channel_pins register_pins sram_pins corner} {
   estimate_parasitics -placement
   set channels [expr {[dict get [clock_arrival $channel_pins] $corner] + [channel_insertion $corner]}]
