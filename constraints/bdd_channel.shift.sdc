@@ -37,13 +37,7 @@ set_input_delay -clock rx_clk -clock_fall -min 450 -add_delay $lanes
 
 # BANK PORTS
 set_input_delay {*}$outside -max 600 [get_ports {mem_rd_data[*]}]
-# The read data leaves an SRAM (218 ps at its clock, 196 ps early) or, when
-# the bank select moves, a top register through the select tree: at least a
-# register's clock to output and one gate, 60 ps at FF, whatever the SRAM
-# clocks' offset. With 0 here the channel's hold repair put about 150 ps of
-# buffers on every read bit (run channel-11), which the bank read at SS
-# could not afford; the top repairs any shorter select path on its side.
-set_input_delay {*}$outside -min 60 [get_ports {mem_rd_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {mem_rd_data[*]}]
 set requests [get_ports {mem_rd_en mem_rd_set[*] mem_rd_bank[*] mem_rd_addr[*] mem_wr_*}]
 set_output_delay {*}$outside -max 550 $requests
 set_output_delay {*}$outside -min 0 $requests

@@ -575,7 +575,25 @@ report, a review finding or a failing test. At freeze the channel placed
 56.1% utilization, 45,131 cells of which 0.0% SLVT. Its outline of 99.792 x
 119.88 um follows from the scanned netlist's area at 58% (``flow/bdd_channel/outline.tcl``);
 placement's own repairs then moved the placed area 1.9 points below the
-target, within the floorplan check's three points.
+target, within the floorplan check's three points. From here the outline
+stays at 99.792 x 119.88 um (11,963 um2), set in the channel's flow
+settings, and ``flow/bdd_channel/outline.tcl`` only reports what the 58%
+derivation would give beside it. On channel-12 both agree (core utilization
+58.0%).
+
+Changes after the freeze:
+
+- The read data of the APB slave (``prdata_q``) is cleared by ``presetn``.
+  The top's pclk scan chain ends on one of its flops, and the reset X-check
+  found ``scan_out[14]`` unknown after the first reset from an unknown start
+  (run top-13). Synthesis had folded the write response's zero into a
+  synchronous clear under the enable, so the chain stitcher took the flop for
+  a reset flop. 32 gates; bench, coverage and mutants were run again.
+- The assertions in ``bdd_xbar``, ``bdd_reduce`` and ``bdd_rx_bin`` judge
+  nothing until their reset has been seen asserted. Qualified by the
+  synchronized reset alone, they fired at the first clock edge of a
+  gate-level run whose flops start at random values. The checks are not
+  synthesized, and the netlists change only in source line attributes.
 
 Floorplan
 ---------
@@ -704,3 +722,66 @@ Verification
 - ``tb/bdd_tb.v`` tests the top through its ports, and with it every
   channel where it stands. Its workload run sends patterns back to back and
   prints ``FIGURE pattern_cycles N``.
+
+Gate-level and reset checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench also runs on the synthesized and final netlists of both
+levels. At the channel level the top stays RTL around four copies of the
+channel netlist, and at the top level the whole top is netlist. Every run
+starts once from random flop and memory contents with three seeds and once
+from all ones.
+
+The assertions in ``bdd_xbar``, ``bdd_reduce`` and ``bdd_rx_bin`` are
+qualified by a synchronized reset, and in a netlist that reset starts at a
+random value. Each of these modules therefore holds a ``checks_armed``
+register that starts at 0 and is set once its reset has been seen asserted,
+so that no check judges the state before the first reset. We show that the
+armed checks still work on gates with a planted fault:
+
+- ``make gatesim-plant`` ties bit 0 of ``mem_rd_bank`` low at the port
+  buffer of the final channel netlist, so that channels reading banks 0 and
+  1 (or 2 and 3) meet on one macro. The ``basic`` run from a random start
+  must stop on the conflict assertion of ``bdd_xbar``.
+- ``make gatesim-plant-selftest`` runs the same check on the netlist without
+  the fault, where it must report that the assertion did not fire, and on a
+  missing netlist and a port without a buffer.
+
+The reset X-check is a four-state simulation of both final netlists in
+Icarus. It applies all resets from an unknown state with every clock
+running, and then each reset alone, and requires ``pk_valid``,
+``apb_pready``, ``apb_pslverr`` and every ``scan_out`` bit to be known after
+each reset. A scan output is known after reset only if its chain ends on a
+flop that the functional reset clears, so the stitcher ends each chain on
+such a flop. ``prdata_q`` is cleared by ``presetn`` for this reason, since
+the ``pclk`` chain ends on one of its flops.
+
+Mutants that stay open
+~~~~~~~~~~~~~~~~~~~~~~
+
+Five of the 30 mutants drawn over all modules survive the testbench. None
+of them changes a port under inputs that this document allows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no allowed input shows it
+   * - butterfly saturation constant
+     - inputs of a pass stay below 2^13, so a butterfly sum or difference
+       never leaves 16 bits
+   * - over-range sign of a multiplier
+     - products stay within 17 bits at shift 14
+   * - test enable of a butterfly clock gate
+     - ``scan_en`` is 0 in functional use
+   * - hybrid flag of the AGU reloaded without a start
+     - the operation fields only change at a start
+   * - bit 1 of the link FIFO read pointer seen in ``rx_clk``
+     - it shows only when the writer sees five of the eight entries in use
+       with the read pointer at 7
+
+The link pushes at most one binned point every two ``rx_clk`` cycles and
+the core side takes each entry within a few ``core_clk`` cycles, so at the
+specified clock rates the link FIFO never fills beyond half. Only a
+``core_clk`` far below its specified rate would show the last mutant, and
+the testbench has no such run.
