@@ -85,30 +85,31 @@ signoff:
 	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step clock-report $(MAKE) --no-print-directory clock-report
 	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step lane-skew $(MAKE) --no-print-directory lane-skew
 	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step flat-timing $(MAKE) --no-print-directory flat-timing
+	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step view-compare $(MAKE) --no-print-directory view-compare
 	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step utilization $(MAKE) --no-print-directory utilization \
 	  UTILIZATION_CHANNEL=build/bdd_channel/place.odb UTILIZATION_TOP=
 	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step slvt $(MAKE) --no-print-directory utilization UTILIZATION_MAX=0.99
 	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_summary
 
-# Hand-off views of both levels: GDS, LEF, Liberty by corner, netlist,
-# SPEF and the constraints of both modes.
-HANDOFF := build/handoff
+# HAND-OFF VIEWS
+# Views of both levels under HANDOFF, from the layouts in VIEWS_BUILD: GDS,
+# abstracts, timing models and SPEF at SS, FF and TT, netlists, both modes'
+# constraints at the pins, the lane table and a manifest. RUN names the run
+# that made the layouts (CHANNEL_RUN the channel's, if another). With
+# another VIEWS_BUILD, the layouts there are taken as they stand.
+VIEWS_BUILD ?= build
+HANDOFF ?= $(VIEWS_BUILD)/handoff
+RUN ?= unnamed
+CHANNEL_RUN ?= $(RUN)
 
-views: layouts
-	$(MAKE) --no-print-directory CHANNEL_VIEW_STAGE=final top-views
-	for level in bdd_channel bdd_top; do \
-	  mkdir -p $(HANDOFF)/$$level && \
-	  cp build/$$level/results/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
-	  cp build/$$level/results/6_final.v $(HANDOFF)/$$level/$$level.v && \
-	  cp build/$$level/results/6_final.spef $(HANDOFF)/$$level/$$level.spef && \
-	  cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/ && \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/ || exit 1; \
-	done
-	$(MAKE) --no-print-directory lane-skew
-	cp build/lane_skew/run/bdd_top_slow.txt $(HANDOFF)/bdd_top/lane_skew_slow.txt
-	cp build/lane_skew/run/bdd_top_fast.txt $(HANDOFF)/bdd_top/lane_skew_fast.txt
+views: $(if $(filter build,$(VIEWS_BUILD)),layouts)
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff-check
+
+include scripts/handoff/handoff.mk
 
 -include flow/flow.mk
 -include scripts/reset_xcheck/reset_xcheck.mk scripts/scan_flush/scan_flush.mk
 -include scripts/clock_report/clock_report.mk scripts/lane_skew/lane_skew.mk
 -include scripts/flat_timing/flat_timing.mk scripts/utilization/utilization.mk
+-include scripts/view_compare/view_compare.mk scripts/gatesim_plant/gatesim_plant.mk

@@ -6,114 +6,388 @@ the sensor receive PHY and the host link. It contains four hardened copies
 of ``bdd_channel`` and 16 ``fakeram_256x128`` macros. These notes are for
 the chip team that places it.
 
-Views
------
+The block is not signed off. The figures below come from the routed
+layouts of run top-13 and run channel-11 and name their run. The closure
+run will replace them, and every figure that names top-13 or channel-11 is
+one to update then.
 
-``make views`` builds, from a clean checkout, the hand-off set under
-``build/handoff/bdd_top/`` and ``build/handoff/bdd_channel/``:
+Outline and pins
+----------------
+
+The outline is a rectangle of 440.64 x 311.04 um (top-13). The four
+channels, 99.792 x 119.88 um each (channel-11), stand in a row along the
+south edge, 10.37 um apart, from y = 15.12 um to 135.0 um. The SRAM row
+lies along the north edge from y = 220.32 um to 304.32 um, with bank b
+above channel b, and the crossbar band fills the space between.
+
+Every signal pin is on M5, 0.024 um wide and 0.192 um deep, on the south or
+north edge. VDD and VSS are pins on the M9 straps, which run north to south
+over the whole block.
+
+The south edge holds the four links in the receive PHY's order and the peak
+port between them. Positions are pin centres from the west edge (top-13):
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Files
-   * - layout
-     - ``bdd_top.gds`` (the channels merged in), ``bdd_channel.gds``
-   * - abstract
-     - ``bdd_top.lef``, ``bdd_channel.lef``
-   * - timing
-     - ``bdd_top_slow.lib``, ``bdd_top_fast.lib``, ``bdd_top_typ.lib`` and
-       the channel's, each written in a tool session of its own
-   * - netlist
-     - ``bdd_top.v``, ``bdd_channel.v`` (scan stitched)
-   * - parasitics
-     - ``bdd_top.spef``, ``bdd_channel.spef`` (one extraction serves SS and
-       FF, since the kit has one set of RC rules)
-   * - constraints
-     - ``bdd_top.func.sdc``, ``bdd_top.shift.sdc`` and the channel's
-   * - lane table
-     - ``lane_skew_slow.txt``, ``lane_skew_fast.txt``: each lane's data
-       arrival against its clock at the capture flop
+   * - Group
+     - Pins, west to east
+     - x (um)
+   * - A, links 0 and 2
+     - ``rx_data0[0]``, ``rx_data2[0]``, ``rx_data0[1]``, ``rx_data2[1]``,
+       ``rx_clk0``, ``rx_clk2``, ``rx_frame0``, ``rx_frame2``,
+       ``rx_data0[2]``, ``rx_data2[2]``, ``rx_data0[3]``, ``rx_data2[3]``
+     - 104.65 to 115.64, about 1 um apart
+   * - peak port
+     - ``pk_ready``, ``pk_valid``, ``pk_data[0]`` to ``pk_data[63]``
+     - 204.73 to 235.93, 0.48 um apart
+   * - B, links 1 and 3
+     - as group A for links 1 and 3 (``rx_data1[0]``, ``rx_data3[0]``, and
+       so on)
+     - 324.97 to 335.96, about 1 um apart
 
-The constraints source the sign-off command's ``sdc.tcl`` for the port
-budgets that count from the registers' mean clock arrival
-(``at_mean_arrival``).
+Group A is centred on the gap between channels 0 and 1, the peak port on
+the gap between channels 1 and 2, and group B on the gap between channels 2
+and 3. Links 1 and 2 therefore run past a neighbouring channel inside the
+block.
 
-The SRAM views are the kit's and are not delivered. Figures that rest on
-the SRAM's typical-only timing view are estimates.
+The north edge holds, west to east (top-13):
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - x (um)
+   * - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - 120.30 to 125.10
+   * - ``apb_paddr[0]`` to ``[11]``, ``apb_pwdata[0]`` to ``[31]``,
+       ``apb_prdata[0]`` to ``[31]``, ``apb_pready``, ``apb_pslverr``
+     - 126.30 to 218.32
+   * - ``core_clk``
+     - 220.33 (the centre)
+   * - ``core_rst_n``, ``rx_rst_n0`` to ``rx_rst_n3``, ``scan_en``,
+       ``test_mode``
+     - 222.30 to 232.00
+   * - ``scan_in[0]`` to ``[14]``, then ``scan_out[0]`` to ``[14]``
+     - 233.58 to 280.33
+
+The abstract covers M1 to M9 with obstructions over the whole outline, less
+a 1.08 um margin at the west and east edges. The block's own signal routing
+uses M2 to M7, and M8 and M9 carry its power grid, so the chip routes over
+the block on no layer.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Source
-     - Period
-     - Insertion at most
+     - Period (func)
+     - Setup uncertainty
+     - Hold uncertainty
    * - ``core_clk``
      - chip PLL, north edge
-     - 0.943 ns
-     - 595 ps to every sink, SRAM clock pins included
+     - 0.943 ns (1.06 GHz)
+     - 28.3 ps (3%)
+     - 8 ps
    * - ``rx_clk0`` to ``rx_clk3``
-     - forwarded by the PHY with the lanes, south edge
-     - 2.5 ns
-     - 350 ps
+     - forwarded by the PHY with each link's lanes, south edge
+     - 2.5 ns, both edges
+     - 75 ps
+     - 8 ps
    * - ``pclk``
      - APB, north edge
      - 10 ns
+     - 300 ps
+     - 8 ps
+
+Every pair of clocks is asynchronous. In the ``shift`` mode every clock runs
+at 10 ns with 300 ps of setup uncertainty. The block was timed with 5% OCV
+on cells and nets, early and late, and 10% on the SRAMs, whose timing view
+is typical only.
+
+Insertion from the block's pin to the register clock pins, SRAM clock pins
+and the channels' registers included (top-13 with channel-11, extracted, no
+derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS min, mean, max (ps)
+     - FF min, mean, max (ps)
+     - Limit
+   * - ``core_clk``
+     - 554.0, 598.2, 674.9
+     - 339.2, 390.2, 441.1
+     - 595 ps, skew 100 ps
+   * - ``pclk``
+     - 152.1, 164.9, 188.0
+     - 93.6, 106.6, 129.0
      -
+   * - ``rx_clk0`` to ``rx_clk3``
+     - lane table, below
+     - lane table, below
+     - 350 ps
 
-Every pair of clocks is asynchronous, and the block times no path between
-them except through the bounded crossings that its SDC lists. Every reset is
-asynchronous at the pin and synchronized inside. The clocks that a reset
-clears must run for its minimum length (``doc/interface.rst``, Resets).
-``pk_valid`` and ``apb_pready`` fall at once when their reset asserts, even
-with the clock stopped.
+The ``core_clk`` figures miss their limits (675 ps against 595, 121 ps of
+skew against 100 at SS), which the closure run addresses. For balancing the
+chip's clock we suggest the mean register arrival that the port budgets
+count from: 597.4 ps at SS, 453.4 ps at TT and 373.9 ps at FF for
+``core_clk``, and 160.8, 123.7 and 103.9 ps for ``pclk`` (top-13, sign-off
+figures). The chip registers that talk to the peak port and to APB should
+be clocked that much after the block's clock pin. The timing models also
+carry ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin,
+but for ``core_clk`` these count the channels' clock pins as sinks
+(286 to 636 ps at SS, top-13), so they understate the spread of the
+registers behind them.
 
-Pins
-----
+The forwarded clocks need matching upstream. Each link's lanes and its
+``rx_clk`` must arrive at the block's pins with the data valid from 450 ps
+before to 450 ps after every edge, as the requirements state. Inside the
+block every lane reaches its capture flop within the 100 ps lane budget,
+with 11.7 ps to spare at worst (``rx_data2[3]`` on the falling edge at SS,
+top-13 with channel-11; the Lane skew table gives all 40). Seen from the
+pins, the timing models ask for the data from 22.1 ps before to 86.3 ps
+after each edge at SS, and from 9.2 ps before to 59.9 ps after at FF
+(top-13), so the PHY and the package together may add up to 363 ps of lane
+to clock skew on the hold side and 427 ps on the setup side before the
+450 ps window is used up.
 
-The south edge carries the four links and the peak port in the PHY's bump
-order, west to east: links 0 and 2 interleaved, the peak port, links 1 and
-3 interleaved. APB, ``core_clk``, ``pclk``, the resets and scan enter from
-the north. Signals use M2 to M7; nothing of the block's own routing lies
-above M7 except the power grid.
+Port budgets
+------------
 
-Port timing
------------
+The budgets of ``pk_*``, ``apb_*`` and the scan ports count from the mean
+clock arrival at the block's registers. The lanes count from the pin.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Budget at the pin
+     - Clock
+     - ``func``
+     - ``shift``
    * - ``rx_data*``, ``rx_frame*``
-     - valid 450 ps before to 450 ps after each edge of their ``rx_clk``
+     - ``rx_clkn``, both edges
+     - input delay 450 ps min, 800 ps max (valid 450 ps either side of each
+       edge)
+     - as ``func``
    * - ``pk_valid``, ``pk_data``
-     - 470 ps output delay from ``core_clk``
+     - ``core_clk``
+     - output delay 470 ps
+     - as ``func``
    * - ``pk_ready``
-     - 425 ps input delay to ``core_clk``
+     - ``core_clk``
+     - input delay 425 ps
+     - as ``func``
    * - ``apb_*``
-     - 4 ns each way from ``pclk``
+     - ``pclk``
+     - 4 ns each way
+     - as ``func``
+   * - ``scan_in`` and ``scan_out`` of ``core_clk`` chains
+     - ``core_clk``
+     - 190 ps each way (idle)
+     - 2 ns each way
+   * - ``scan_in`` and ``scan_out`` of ``rx_clk`` chains
+     - ``rx_clkn``
+     - 500 ps each way, from the pin (idle)
+     - 2 ns each way, from the pin
+   * - ``scan_in[14]``, ``scan_out[14]``
+     - ``pclk``
+     - 2 ns each way (idle)
+     - 2 ns each way
+   * - ``core_rst_n``, ``presetn``, ``rx_rst_n*``
+     - none
+     - asynchronous, bounded inside by one period of each clock they reach
+     - bounded by 10 ns
 
-The link lanes reach their capture flops within 100 ps of their clock at SS
-and FF; the delivered lane table gives each lane's figure.
+The hand-off constraints give the same budgets at the block's pins for each
+mode and corner. For example, at SS in ``func`` (top-13), ``pk_ready`` has
+an input delay of 558.2 ps min and 1,061.5 ps max from ``core_clk`` at the
+pin, and ``pk_valid`` an output delay of -558.2 ps min and -166.5 ps max.
+At FF the same figures are 347.9, 825.0, -347.9 and 70.0 ps.
+
+Resets
+------
+
+Every reset is asynchronous at its pin and active low. It asserts at once
+and is released through a two-flop synchronizer in each domain that it
+clears. The resets may be asserted and released in any order, alone or
+together, and each must stay low for its minimum length with the listed
+clocks running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``core_rst_n``
+     - 8 ``pclk`` cycles (80 ns), which covers 16 ``core_clk`` and 8
+       ``rx_clk`` cycles
+   * - ``rx_rst_n0`` to ``rx_rst_n3``
+     - 8 ``rx_clkn`` cycles and 8 ``core_clk`` cycles
+   * - ``presetn``
+     - 8 ``pclk`` cycles
+
+``pk_valid`` and ``apb_pready`` fall as soon as their reset asserts, even
+with the clock stopped. What each reset clears is in the Gueret-BDD
+interface specification, section Resets.
 
 Power
 -----
 
-The block has one supply, ``VDD``/``VSS`` at 0.7 V nominal. The top grid
-ends in M9 straps, which the chip grid feeds from above; the drop limit of
-3% per rail is shared 2% for the top and 1% for each channel, counting
-4 mW for each SRAM.
+The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal and
+0.63 V at SS. The channels have followpin rails on M1 and M2 and straps on
+M5 and M6, with their supply pins on M6. The top has the same rails and
+straps for its own cells and straps on M7 to M9, whose M7 straps land on the
+channels' M6 pins. The chip grid feeds the block at the M9 straps.
+
+The static drop limit of 3% per rail is shared, 2% for the top and 1% for
+each channel, because the two drops add. Each SRAM is counted at no less
+than 4 mW. The drops measured at the sustained workload are estimates,
+since the SRAM power comes from its typical-only model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - VDD drop
+     - VSS drop
+     - Limit
+     - Run
+   * - top
+     - 1.29% (9.0 mV)
+     - 1.22% (8.5 mV)
+     - 2%
+     - top-13
+   * - each channel
+     - 0.32% (2.2 mV)
+     - 0.33% (2.3 mV)
+     - 1%
+     - channel-11
+
+Power at the sustained workload (the testbench's back-to-back patterns, TT,
+``func``) is 199.2 mW for the whole block (top-13), of which 189.2 mW is in
+the macros: the four channels at 19.35 mW each (channel-11) and the 16
+SRAMs. This figure is an estimate for the same reason.
 
 Test
 ----
 
-Scan runs at 10 ns with ``scan_en`` and ``test_mode`` at 1. There are 15
-chains on ``scan_in[14:0]`` and ``scan_out[14:0]``: three in each channel
-(two on ``core_clk``, one on ``rx_clk`` with its falling-edge flops first)
-and three at the top (two on ``core_clk``, one on ``pclk``). The ``shift``
-constraints time them. ``test_mode`` opens every clock gate.
+Scan shift runs with ``scan_en`` and ``test_mode`` at 1 and every clock at
+10 ns (100 MHz). ``test_mode`` opens every clock gate. Both pins are 0 in
+functional use. There are 15 chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` / ``scan_out``
+     - Chain
+     - Clock
+     - Flops
+   * - ``[3c]``, c = 0 to 3
+     - channel c, first ``core_clk`` chain
+     - ``core_clk``
+     - 3,188 (channel-11)
+   * - ``[3c+1]``
+     - channel c, second ``core_clk`` chain
+     - ``core_clk``
+     - 3,185 (channel-11)
+   * - ``[3c+2]``
+     - channel c, link chain, falling-edge flops first
+     - ``rx_clkc``
+     - 494 (channel-11)
+   * - ``[12]``
+     - top, first ``core_clk`` chain
+     - ``core_clk``
+     - 1,150 (top-13)
+   * - ``[13]``
+     - top, second ``core_clk`` chain
+     - ``core_clk``
+     - 1,145 (top-13)
+   * - ``[14]``
+     - top, APB chain
+     - ``pclk``
+     - 457 (top-13)
+
+The longest chain takes 31.9 us to load at 10 ns. A shift simulation of all
+chains passed on the final netlists of channel-11 and top-13.
+
+Views
+-----
+
+``make views`` writes the hand-off set under ``build/handoff/`` from the
+routed layouts in the build folder (``VIEWS_BUILD``), with the run named by
+``RUN`` (and ``CHANNEL_RUN`` for the channel). ``manifest.tsv`` lists every
+file with its level, corner, mode, run, commit and hash.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files, for LEVEL ``bdd_top`` and ``bdd_channel``
+   * - layout
+     - ``LEVEL.gds``; the top's contains the channel's layout, placed four
+       times
+   * - abstract
+     - ``LEVEL.lef``: pins, and obstructions by layer
+   * - timing
+     - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typ.lib``
+   * - netlist
+     - ``LEVEL.v``, scan stitched
+   * - parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``, ``LEVEL_typ.spef``
+   * - constraints
+     - ``LEVEL_func_CORNER.sdc`` and ``LEVEL_shift_CORNER.sdc``
+   * - lane table
+     - ``bdd_top/lane_skew.rst``, the same table as ``doc/lane_skew.rst``
+
+The corners are the kit's SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT
+(0.70 V, 25 C). Notes on the views:
+
+- Each timing model is written in a tool session with its corner alone,
+  from the functional constraints without a driving cell, because the model
+  would otherwise count the driving cell into every arc. The models carry
+  no OCV derate, which the chip's timing adds.
+- The kit has one set of extraction rules, so the three SPEF files of a
+  level hold the same extraction. Each is written in its corner's session
+  from the routed layout with the kit's rules.
+- The constraints give each budget at the block's pins for one mode and
+  corner: a budget that counts from the registers' mean clock arrival is
+  moved by that arrival. They need no file outside the hand-off, and leave
+  the block's inner exceptions to the timing model.
+- The SRAM cells in ``bdd_top.gds`` are empty, because the kit's
+  ``fakeram_256x128`` has an abstract and a typical timing view but no
+  layout. The SRAM abstract and model are the kit's and are not delivered.
+
+``make handoff-check`` holds the set to its own consistency: the LEF pins,
+the netlist ports and the GDS pin labels of each level name the same pins,
+the channel's layout is in the top's GDS, the manifest matches the files,
+and every setup, hold and output arc of the top's models lies within 5 ps
+of the routed top's own timing at that corner, read from the hand-off
+netlist and SPEF. ``make handoff-selftest`` shows that the check fails on a
+missing file, a stale manifest, a missing tool and on single faults in the
+LEF, netlist, GDS and Liberty.
+
+Open items
+----------
+
+- The block is not signed off. Top-13 missed setup by 103 ps at SS after its
+  clock tree, and the ``core_clk`` insertion and skew above are over their
+  limits. The closure run rebuilds both levels.
+- The top's timing models give the output arcs too early. The input arcs of
+  top-13's models match the routed design to 0.01 ps at every corner, but
+  the output arcs are up to 55.4 ps early at SS, 30.6 ps at FF and 39.3 ps
+  at TT (``pk_data[45]``), because the model leaves out the wire between
+  each output buffer and its pin. Until this is closed, the chip should time
+  the peak port and ``apb_prdata`` from the hand-off netlist and SPEF, or
+  add that margin, and ``make handoff-check`` fails on it.
+- A model gives one delay for each output arc, the latest. The earliest
+  arrival at an output is up to 149.5 ps earlier at SS and 87.3 ps at FF
+  (top-13), which the chip's hold check at the peak port must allow for.
+- The asynchronous inputs (``core_rst_n``, ``presetn``, ``rx_rst_n*``)
+  appear in the models as setup arcs to their clocks. Inside the block they
+  are bounded with ``set_max_delay`` instead, and the chip should treat them
+  as asynchronous.

@@ -254,6 +254,13 @@ nothing and a read returns 0.
      -
      - template point at TADDR, real part bits 15:0, imaginary part 31:16
 
+The slave takes each access in its setup phase (``apb_psel`` high) and
+answers in the next ``pclk`` cycle, so an access has no wait state unless a
+case under Conflicts below gives one. ``apb_pready`` is high for that one
+cycle, with ``apb_pslverr`` when the access fails. ``apb_penable`` and ``apb_paddr[1:0]`` are not
+decoded. ``apb_prdata`` holds the read value in the cycle of ``apb_pready``
+and is 0 after a write.
+
 HALTED is RUN clear and no pattern in progress; it reads 1 while the core
 is in reset. A write to a read-only register changes nothing and ends
 without an error; TDATA reads return 0. POWER compares the whole written
@@ -273,6 +280,13 @@ hardware conjugates it.
 Conflicts and their outcomes
 ----------------------------
 
+Requests meet on one register, macro or set in the cases below. Each row
+gives the outcome, or states that the order is free. Rows about the macros
+cannot be reached from the ports: they state what the schedule guarantees,
+and the crossbar's assertions check it in every simulation.
+
+Registers and the template load:
+
 .. list-table::
    :header-rows: 1
 
@@ -284,35 +298,87 @@ Conflicts and their outcomes
    * - TDATA write while halted
      - stored in the staging tile, TADDR increments; the write of point 3
        sends the four staged points to the template macro as one tile
+   * - TDATA point 0, 1 or 2 write while the previous tile is in transfer
+     - no wait state; the transfer carries its own copy of the tile
    * - TDATA point 3 write while the previous tile is still in transfer
      - wait states until that transfer ends, then as above
-   * - core reset during a tile transfer
-     - the tile may or may not be written; TEMPLATE_LOST is set; a write
-       waiting on the transfer ends with ``apb_pslverr``
+   * - TDATA write after RUN is set but before HALTED reads 0
+     - accepted on the bus. If the core has started a pattern when the
+       tile arrives, the tile is not written and TEMPLATE_LOST is set, so
+       the template must be loaded before RUN is set
+   * - TADDR write while a tile is in transfer
+     - order free; the transfer keeps the address it was sent with
    * - CTRL write while a tile transfer is in progress
      - wait states until the transfer ends, so a pattern never starts before
        the last tile is in the template
+   * - core reset during a tile transfer
+     - the tile may or may not be written; TEMPLATE_LOST is set; a write
+       waiting on the transfer ends with ``apb_pslverr``
    * - CTRL write waiting on a tile transfer when the core reset asserts
      - the write completes without an error once the transfer is abandoned;
        TEMPLATE_LOST is set
-   * - frames while RUN is clear
-     - the first good frame waits as ready; later frames find no free set
-       and are dropped and counted
-   * - THRESHOLD or POWER written before RUN
-     - the copy into the core is in order with RUN only if 200 ns lie
-       between the writes; the host must leave that gap
+   * - ``presetn`` during a tile transfer
+     - the tile may or may not be written, and the reset clears
+       TEMPLATE_LOST, so the template must be loaded again
+   * - STATUS write of 1 to bit 2 in the cycle in which a tile is lost
+     - TEMPLATE_LOST stays set
+   * - THRESHOLD or POWER written, then RUN set
+     - in order: both reach the core in the same copy as RUN or an earlier
+       one, so the first pattern uses the new values
+   * - THRESHOLD or POWER written during a pattern
+     - takes effect at the next pattern start
    * - RUN cleared during a pattern
      - the pattern completes; no new pattern starts; HALTED rises after the
        last record is accepted
-   * - THRESHOLD or POWER written during a pattern
-     - takes effect at the next pattern start
+   * - two status registers read in successive accesses
+     - each read returns the latest copy, so the two may come from
+       different copies; the registers of one copy are consistent
+   * - any access after ``presetn`` rises or after the core leaves reset
+     - wait states until the first status copy has arrived, at most 10
+       ``pclk`` cycles after the later of the two resets ends, then normal
+
+Frames and sets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - frames while RUN is clear
+     - the first good frame waits as ready; later frames find no free set
+       and are dropped and counted
    * - frame start while no set is free
      - the group is opened, numbered and dropped
+   * - two link frames of one group arrive in any order, or in one cycle
+     - the order is free; the group waits for all four ends or its time-out
+   * - capture word and a pattern's access to the same bank
+     - the capture word waits for the stall cycle, in which all four
+       channels hold; the capture set is never one of the pattern's sets
    * - ``pk_ready`` low
      - records wait in the queue; then refinement waits; frames that find no
        free set are dropped
-   * - two link frames of one group arrive in any order
-     - the order is free; the group waits for all four ends or its time-out
+
+Memories (not reachable from the ports):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two channels on one bank in one cycle
+     - never scheduled: the bank skew puts four lockstep channels in four
+       banks, and irregular phases use the rotating slot. There is no
+       arbiter, and the crossbar's assertion fails if it happens
+   * - two reads of one bank in one cycle, in different sets
+     - never scheduled; the bank's single set select is asserted on
+   * - a tile write and channel reads of the template macro
+     - the core writes a tile only while halted, when no pattern reads the
+       template; a tile that arrives later is not written (see above)
+   * - a tile write and a capture write in one bank in one cycle
+     - both are done: they go to different macros with their own address
+       and data
+   * - a channel write into the template set
+     - never issued; the crossbar's assertion fails if it happens
 
 Resets
 ------

@@ -639,10 +639,9 @@ Clocking
   and FF.
 - ``core_clk`` insertion at most 595 ps from the die pin to every sink, with
   skew at most 80 ps inside a channel and 100 ps over the block, SRAM clock
-  pins included. The top tree is built to the channels' pin latency, and the
-  SRAM clock pins hang on the register tree. The SRAM clocks may arrive up to
-  80 ps early, since their address and write paths have about 300 ps to
-  spare.
+  pins included. A channel's registers sit its own insertion behind its
+  clock pin, so the top clocks the four channel pins that much earlier than
+  its own registers (see the top's tree below).
 - Bank read at SS, bank 3 to channel 0: 240 ps macro (218 ps and its 10%
   typical-view derate), about 190 ps of repeated M6 wire over 460 um, four
   logic levels at about 40 ps (two for the set select, two for the channel
@@ -652,6 +651,61 @@ Clocking
   at each level.
 - Hold is repaired at FF with 8 ps uncertainty and the macro pins' 50 ps
   hold.
+
+The top's core_clk tree
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The stock tree builder put the four channel pins and the 16 SRAM clock pins
+on one macro tree. It balanced the SRAMs to the channels' internal insertion
+and clocked them about 130 ps after the channels' registers, and the block's
+insertion came to 675 ps (run top-13). The top's tree is therefore built in
+three parts from the ``core_clk`` pin on the north edge
+(``flow/bdd_top/pre_cts.tcl``, ``flow/bdd_top/clock_tree.tcl``):
+
+- The channel and SRAM clock pins are taken off ``core_clk`` before the tree
+  is built, and the tree builder clocks the top's registers and clock gates
+  alone.
+- A trunk of BUFx24 runs south from the pin along the die's axis to the
+  middle of the channel row and ends in an H over the four channel pins:
+  three buffers down, one on each side, each driving two channel pins 55 um
+  away. The pin stands on the row's axis, so the four branches have one
+  length.
+- An H of BUFx24 along the band's north edge feeds eight BUFx12f, one in the
+  16 um gap of each facing SRAM pair, each clocking both macros of the pair.
+- A chain of BUFx24 at the pin delays the register tree and the SRAM H until
+  the top's registers meet the channels' registers at SS, that is the
+  channel pins' arrival plus the channel's mean insertion as its own clock
+  report measures it on the routed channel. A second chain ahead of the SRAM
+  H holds the SRAMs at the top's registers, never later.
+- Leaves at the far end of a long branch (the bank select registers in the
+  SRAM row's gaps) get a copy of their branch buffer, beside it or halfway
+  to them, where that brings them at least 10 ps earlier.
+
+The figures below are the tree stage's own report at placement parasitics
+(``clock_tree.rpt``), mean arrival in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sink group
+     - SS
+     - FF
+   * - Channel clock pins
+     - 236.1
+     - 170.4
+   * - Channel registers (pin plus the channel's own insertion)
+     - 493.3
+     - 329.6
+   * - Top registers
+     - 490.6
+     - 318.8
+   * - SRAM clock pins
+     - 481.5
+     - 318.0
+
+These come from the tree stage of the first top built on this tree (run
+top-14, on channel-12's views, stopped in global routing when the
+channel was rebuilt); the final figures are in the run records.
 
 Clock gates (``bdd_clock_gate``, on the kit's ICG cell) open while their
 domain is in reset, so that synchronous resets reach the registers behind

@@ -202,6 +202,65 @@ if {[info exists ::env(BDD_FIGURES_OUT)]} {
   close $file
 }
 
+# INSERTION
+# rx_clk from the pin to every register that it clocks. Clock gates pass it
+# on and are no sinks. At the top, each link's arrival at its channel's pin
+# is added to the channel's own figures.
+if {[llength $channels] == 0} {
+  set low ""
+  set high ""
+  foreach pin [all_registers -clock_pins] {
+    set gate 0
+    set arcs [[lindex [$pin vertices] 0] out_edge_iterator]
+    while {[$arcs has_next]} {
+      set arc [$arcs next]
+      if {[$arc to_pin] ne $pin && [sta::is_clock [$arc to_pin]]} {
+        set gate 1
+      }
+    }
+    $arcs finish
+    set edge [active_edge $pin]
+    if {$gate || $edge eq "" || [catch {delay $pin $edge} time]} {
+      continue
+    }
+    if {$low eq "" || $time < $low} {
+      set low $time
+    }
+    if {$high eq "" || $time > $high} {
+      set high $time
+    }
+  }
+  if {$high eq ""} {
+    error "no register on rx_clk"
+  }
+  set insertion [list rx_clk 0 $low $high]
+} else {
+  if {![info exists ::env(BDD_CHANNEL_INSERTION)] || ![file exists $::env(BDD_CHANNEL_INSERTION)]} {
+    error "channel rx_clk insertion missing"
+  }
+  set file [open $::env(BDD_CHANNEL_INSERTION)]
+  set line [string trim [read $file]]
+  close $file
+  if {![regexp {^rx_clk \S+ (\S+) (\S+)$} $line -> low high]} {
+    error "unparsed line in $::env(BDD_CHANNEL_INSERTION): $line"
+  }
+  set insertion {}
+  foreach {clock lanes} $links {
+    set link [string index $clock end]
+    lappend insertion $clock [delay [get_pins u_channel$link/rx_clk] rise] $low $high
+  }
+}
+foreach {clock pin low high} $insertion {
+  puts [format "insertion %-7s pin %6.1f sinks %6.1f to %6.1f total %6.1f" $clock $pin $low $high [expr {$pin + $high}]]
+}
+if {[info exists ::env(BDD_INSERTION_OUT)]} {
+  set file [open $::env(BDD_INSERTION_OUT) w]
+  foreach {clock pin low high} $insertion {
+    puts $file "$clock $pin $low $high"
+  }
+  close $file
+}
+
 # LIMIT
 # Each link has five lanes, each caught on both edges.
 set expected [expr {[llength $links] / 2 * 10}]

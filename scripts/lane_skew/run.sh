@@ -37,7 +37,7 @@ run_level() {
   local level=$1 db=$2 sdc=$3 corner=$4 log=$build/$1_$4.log
   local spef=${db%.odb}.spef
   [ -f "$spef" ] || spef=
-  rm -f "${BDD_FIGURES_OUT:-/dev/null/none}"
+  rm -f "${BDD_FIGURES_OUT:-/dev/null/none}" "${BDD_INSERTION_OUT:-/dev/null/none}"
   BDD_DB=$db BDD_SDC=$sdc BDD_CORNER=$corner BDD_SPEF=$spef \
     timeout "$limit" openroad -threads 2 -no_init -exit scripts/lane_skew/lane_skew.tcl > "$log" 2>&1
   local status=$?
@@ -56,13 +56,33 @@ run_level() {
 }
 
 for corner in slow fast; do
-  BDD_FIGURES_OUT=$build/bdd_channel_$corner.txt run_level bdd_channel "$channel" constraints/bdd_channel.func.sdc $corner
+  BDD_FIGURES_OUT=$build/bdd_channel_$corner.txt BDD_INSERTION_OUT=$build/bdd_channel_${corner}_insertion.txt \
+    run_level bdd_channel "$channel" constraints/bdd_channel.func.sdc $corner
   if [ -n "$top" ]; then
     BDD_EXTRA_LIBS=$views/bdd_channel_$corner.lib \
     BDD_CHANNEL_FIGURES=$build/bdd_channel_$corner.txt \
+    BDD_CHANNEL_INSERTION=$build/bdd_channel_${corner}_insertion.txt \
+    BDD_FIGURES_OUT=$build/bdd_top_$corner.txt BDD_INSERTION_OUT=$build/bdd_top_${corner}_insertion.txt \
       run_level bdd_top "$top" constraints/bdd_top.func.sdc $corner
   fi
 done
+
+# TABLE DOCUMENT
+# Written whenever both corners were measured at the top, within the limit
+# or not, since the table shows a miss as plainly as a pass.
+if [ -n "${LANE_SKEW_RST:-}" ]; then
+  rm -f "$LANE_SKEW_RST"
+  if [ -z "$top" ]; then
+    echo "FAIL lane table not written: no top database given"
+    failed=$((failed + 1))
+  elif tclsh scripts/lane_skew/write_table.tcl "$build" "$LANE_SKEW_RST" "${LANE_SKEW_RUN:-unnamed}" > "$build/write_table.log" 2>&1; then
+    echo "PASS lane table written to $LANE_SKEW_RST"
+    passed=$((passed + 1))
+  else
+    echo "FAIL lane table not written: $(tail -1 "$build/write_table.log")"
+    failed=$((failed + 1))
+  fi
+fi
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ] && [ $passed -gt 0 ]

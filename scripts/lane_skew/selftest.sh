@@ -2,7 +2,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-build=build/lane_skew/selftest
+build=${BUILD_DIR:-build/lane_skew/selftest}
 mkdir -p "$build"
 passed=0
 failed=0
@@ -37,6 +37,22 @@ else
   echo "FAIL no_tree and timeout: $placed not found"
   failed=$((failed + 1))
 fi
+
+# TABLE DOCUMENT
+# The generator refuses missing, garbled or short figures.
+mkdir -p "$build/short" "$build/garbled"
+for corner in slow fast; do
+  for link in 0 1 2 3; do
+    echo "rx_clk$link 40.0 90.0 216.0"
+  done > "$build/short/bdd_top_${corner}_insertion.txt"
+  cp "$build/short/bdd_top_${corner}_insertion.txt" "$build/garbled/"
+  echo "rx_data0[0] rise 75.5 129.6" > "$build/short/bdd_top_$corner.txt"
+  echo "rx_data0[0] rise 75.5" > "$build/garbled/bdd_top_$corner.txt"
+done
+expect_fail table_missing 'not found' tclsh scripts/lane_skew/write_table.tcl "$build/none" "$build/table.rst" selftest
+expect_fail table_garbled 'unparsed line' tclsh scripts/lane_skew/write_table.tcl "$build/garbled" "$build/table.rst" selftest
+expect_fail table_short 'no SS figure for rx_data0.0. fall' \
+  tclsh scripts/lane_skew/write_table.tcl "$build/short" "$build/table.rst" selftest
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
