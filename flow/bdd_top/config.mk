@@ -52,7 +52,7 @@ export MAX_ROUTING_LAYER   = M7
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.45
-export POST_GLOBAL_PLACE_TCL  = $(BDD_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(BDD_FLOW)/bdd_top/post_global_place.tcl
 export BDD_SCAN_CHAINS        = $(BDD_FLOW)/bdd_top/chains.tcl
 
 # CLOCK TREE
