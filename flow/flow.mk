@@ -31,21 +31,24 @@ orfs_reports = build/flow/$(1)/reports/asap7/$(1)/base
 orfs_run = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) BDD_CHECK_DB=$(CURDIR)/$(3) \
   RUN_LOG_NAME_STEM=$(4)
 
+include flow/eco.mk
+
 .PHONY: FORCE channel-synth channel-floorplan channel-global-place channel-place channel-views \
-        channel-cts channel-grt channel-route channel-final \
+        channel-cts channel-grt channel-route channel-eco channel-final \
         channel-ci channel-check top-synth top-floorplan top-global-place top-place top-ci \
-        top-check top-cts top-grt top-route top-final top-views cells-by-unit
+        top-check top-cts top-grt top-route top-eco top-final top-views cells-by-unit
 
 FORCE:
 
 # BACK END
 # $(call backend,LEVEL,DIR,CONFIG,SDC) gives a level its clock tree, global
-# route, detailed route and finishing stages, each restarted only when the
-# content of its inputs changes. The clock tree stage moves the port
+# route, detailed route, ECO and finishing stages, each restarted only when
+# the content of its inputs changes. The clock tree stage moves the port
 # budgets to the tree's mean arrival and repairs timing in POST_CTS_TCL.
 # Global route runs on its own, so that overflow is judged before the
-# detailed router starts. Finishing copies what sign-off and the top read
-# to DIR/results.
+# detailed router starts. The ECO stage (flow/eco.mk) repairs what the
+# routed database still misses, and finishing starts from its database.
+# Finishing copies what sign-off and the top read to DIR/results.
 define backend
 $(2)/cts.key: $(2)/place.odb FORCE
 	@flow/stage_key $$@ $(3) 'DESIGN,CLOCK TREE' $(2)/place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/port_buffers.tcl \
@@ -69,10 +72,13 @@ $(2)/route.odb: $(2)/route.key
 	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $$(call orfs_results,$(1))/5_route.odb $$@
 
-$(2)/final.key: $(2)/route.odb FORCE
-	@flow/stage_key $$@ $(3) DESIGN,ROUTING,FINISHING $(2)/route.odb
+$(call eco,$(1),$(2),$(3))
+
+$(2)/final.key: $(2)/eco.odb FORCE
+	@flow/stage_key $$@ $(3) DESIGN,ROUTING,FINISHING $(2)/eco.odb
 
 $(2)/final.odb: $(2)/final.key
+	cp $(2)/eco.odb $$(call orfs_results,$(1))/5_route.odb
 	$$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	mkdir -p $(2)/results
 	cp $(2)/synth.v $(2)/results/1_synth.v
@@ -96,6 +102,7 @@ channel-views: $(CHANNEL)/views/bdd_channel.lef
 channel-cts: $(CHANNEL)/cts.odb
 channel-grt: $(CHANNEL)/grt.odb
 channel-route: $(CHANNEL)/route.odb
+channel-eco: $(CHANNEL)/eco.odb
 channel-final: $(CHANNEL)/final.odb
 
 # The SDC enters at the floorplan stage, so that a change of constraints
@@ -201,6 +208,7 @@ top-place: $(TOP)/place.odb
 top-cts: $(TOP)/cts.odb
 top-grt: $(TOP)/grt.odb
 top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.odb
 
 $(TOP)/synth.key: FORCE
@@ -229,7 +237,7 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.key
 
 $(TOP)/global_place.key: $(TOP)/floorplan.odb FORCE
 	@flow/stage_key $@ $(TOP_CONFIG) DESIGN,PLACEMENT $(TOP)/floorplan.odb $(TOP)/floorplan.sdc \
-	  flow/clock_root.tcl flow/scan_stitch.tcl flow/bdd_top/chains.tcl
+	  flow/clock_root.tcl flow/scan_stitch.tcl flow/bdd_top/chains.tcl flow/bdd_top/post_global_place.tcl
 
 $(TOP)/global_place.odb: $(TOP)/global_place.key
 	$(call orfs,bdd_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

@@ -1,0 +1,31 @@
+# ECO
+# $(call eco,LEVEL,DIR,CONFIG) repairs the timing that the routed database
+# still misses, between the route and finishing stages. The repair reads
+# the constraints as the clock-tree stage does. DIR/eco.rpt times the
+# database before and after, one mode a session, with the mode's case
+# analysis and a fresh extraction, as sign-off does. The database is moved
+# into place only once both are timed.
+
+# $(call eco_time,LEVEL,DATABASE,STAGE,MODE,REPORT) adds the rows of one
+# mode to REPORT and leaves the extraction in STAGE.spef beside it.
+eco_time = $(call orfs_run,$(1),flow/eco.tcl,$(2),eco_timing_$(3)_$(4)) \
+  BDD_ECO_STAGE=$(3) BDD_ECO_MODE=$(4) BDD_ECO_SDC=$(CURDIR)/constraints/$(1).$(4).sdc \
+  BDD_ECO_REPORT=$(CURDIR)/$(5) BDD_ECO_SPEF=$(CURDIR)/$(dir $(5))$(3).spef
+
+define eco
+$(2)/eco.key: $(2)/route.odb FORCE
+	@flow/stage_key $$@ $(3) 'DESIGN,CLOCK TREE,ROUTING' $(2)/route.odb flow/eco.tcl \
+	  constraints/$(1).func.sdc constraints/$(1).shift.sdc
+
+$(2)/eco.odb: $(2)/eco.key
+	rm -f $(2)/eco.rpt $(2)/eco.rpt.new $(2)/eco.new.odb $(2)/route.spef $(2)/eco.spef
+	$$(call eco_time,$(1),$(2)/route.odb,route,func,$(2)/eco.rpt.new)
+	$$(call eco_time,$(1),$(2)/route.odb,route,shift,$(2)/eco.rpt.new)
+	$$(call orfs_run,$(1),flow/eco.tcl,$(2)/route.odb,eco) BDD_ECO_DB=$(CURDIR)/$(2)/eco.new.odb \
+	  BDD_ECO_SPEF=$(CURDIR)/$(2)/route.spef
+	$$(call eco_time,$(1),$(2)/eco.new.odb,eco,func,$(2)/eco.rpt.new)
+	$$(call eco_time,$(1),$(2)/eco.new.odb,eco,shift,$(2)/eco.rpt.new)
+	rm -f $(2)/route.spef $(2)/eco.spef
+	mv $(2)/eco.rpt.new $(2)/eco.rpt
+	mv $(2)/eco.new.odb $$@
+endef
