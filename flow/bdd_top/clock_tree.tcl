@@ -252,7 +252,8 @@ utl::info FLW 960 "Late leaves: [dict size $late_leaves] branches late, $split g
 # The register tree and the SRAM H share a chain at the pin, which holds
 # the top's registers at the channels' registers at SS: the channel pins'
 # arrival plus the channel's own insertion. The SRAM H then gets a chain of
-# its own until it meets the top's registers, never later.
+# its own until it is BDD_SRAM_EARLY ahead of the top's registers, never
+# less.
 set channel_pins [sta_pins $channels]
 set sram_pins [sta_pins $srams]
 proc offsets {channel_pins register_pins sram_pins corner} {
@@ -273,7 +274,7 @@ if {$registers_early > 13.5e-12} {
   lassign [offsets $channel_pins $register_pins $sram_pins $slow] registers_early srams_early
 }
 
-set sram_step [expr {int(max(0, $srams_early) / 27e-12)}]
+set sram_step [expr {int(max(0, $srams_early - $::env(BDD_SRAM_EARLY) * 1e-12) / 27e-12)}]
 set sram_root [[$block findInst sram_clock] findITerm A]
 set feed [$sram_root getNet]
 for {set index 0} {$index < $sram_step} {incr index} {

@@ -61,6 +61,12 @@ export SETUP_SLACK_MARGIN     = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(BDD_FLOW)/bdd_top/pre_cts.tcl
 export POST_CTS_TCL           = $(BDD_FLOW)/bdd_top/post_cts.tcl
+# How far ahead of the top's registers the SRAM clocks stand, in ps (at
+# most 40, within the block's skew). After the tree of top-14 the bank
+# reads and the requests were both repaired to the 30 ps margin; the
+# channel's hold buffers on the read data then take about 100 ps at SS
+# from the reads alone, so the SRAMs are clocked early to share the loss.
+export BDD_SRAM_EARLY         = 30
 
 # ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

@@ -1,0 +1,81 @@
+Closure runs (channel-12, top-14, channel-13, top-15)
+=====================================================
+
+The first full pass left the channel open on gate-level simulation alone and
+the top failing setup by 103 ps after a stock clock tree (runs channel-11 and
+top-13). These runs rebuild both levels with the fixes below, in the order in
+which they were found.
+
+Flat timing read the constraints with ideal clocks
+---------------------------------------------------
+
+Flat timing of top-13 with channel-11 read hold -525.2 ps at SS, where the
+top's own sign-off read +9.8 ps. The worst path was a port:
+
+::
+
+   Startpoint: scan_in[12] (input port clocked by core_clk)
+      0.0    0.0   clock network delay (propagated)
+      0.0    0.0 v input external delay
+     69.2   data arrival time
+    582.8 ^ u_apb/tmpl_data_q[97]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   -525.2   slack (VIOLATED)
+
+``scripts/flat_timing`` sourced the SDC before it propagated the clocks, so
+``at_mean_arrival`` returned a plain ``-clock core_clk`` and every port budget
+counted from 0, about 580 ps ahead of the registers. The script now sets
+``clock_tree_built`` before it reads the SDC, as sign-off does. The path by
+path comparison of the two analyses is in `views-against-flat
+<views-against-flat.rst>`_; it also found the ``core_rst_n`` bounds into
+``rx_clk`` set for flat timing only, which the flow's own repair then met as a
+-775 ps setup miss (run top-14, stopped).
+
+Channel-12: read-data hold buffers
+----------------------------------
+
+Channel-11 had about 150 ps of hold buffers at SS on every ``mem_rd_data``
+bit, five BUFx2 in front of each port register, since the SDC gave the read
+data a hold budget of 0 against the channels' mean clock arrival and the
+flow repaired hold with 15 ps of margin. In flat timing those buffers were
+the largest share of the bank read's -140.5 ps. Channel-12 (commit dc380ab,
+outline fixed at 99.792 x 119.88 um) was built with a budget of 60 ps, the
+earliest arrival that a top register and one gate give at FF. It signed off
+with setup +47.7 ps and hold +5.3 ps, DRC and LVS clean, but failed the sdc
+check:
+
+::
+
+   FAIL  sdc          19 of 21 items passed, 794 s
+         fail input_delay/func: mem_rd_data[0], mem_rd_data[100], mem_rd_data[101] and 125 more:
+           [0.06, 0.6] ns against the mean clock arrival at SS (min at most 0, max at least 0.6)
+
+The specification holds the read data's ``-min`` to at most 0. Timed with 0,
+channel-12 missed hold by 41.7 ps at FF on 128 read bits, so the budget went
+back to 0 and the channel was rebuilt (channel-13) with the hold buffers that
+the specification's budget needs.
+
+Top-14: the designed core_clk tree
+----------------------------------
+
+Top-14 (commit 77e1a46, on channel-12's views) was the first top with the
+designed tree of ``flow/bdd_top/clock_tree.tcl`` (plan, "The top's core_clk
+tree"). Its tree stage reported, at placement parasitics:
+
+::
+
+   [INFO FLW-0960] Late leaves: 2 branches late, 1 given a buffer of their own
+   [INFO FLW-0958] Balance at slow: 7 buffers ahead of the registers and SRAMs, 2 more ahead
+                   of the SRAMs; registers 2.8 ps before the channels' registers, SRAMs 9.1 ps
+                   before the registers
+   [INFO FLW-0959] slow     channel registers             493.3
+   [INFO FLW-0959] slow     top registers                 490.6
+   [INFO FLW-0959] slow     SRAM clock pins               481.5
+   [INFO FLW-0959] fast     channel registers             329.6
+   [INFO FLW-0959] fast     top registers                 318.8
+   [INFO FLW-0959] fast     SRAM clock pins               318.0
+
+The repairs after the tree, now over every failing endpoint, took setup from
+-86.6 ps (859 endpoints, worst on the read data) to +30.0 ps, the
+repairs' margin, and inserted 2,027
+hold buffers. The run was stopped in global routing when channel-12 had to be
+rebuilt, since its views carry no hold buffers on the read data.
