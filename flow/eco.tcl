@@ -160,7 +160,12 @@ set cells_before [placement_snapshot]
 set nets_before [connection_snapshot]
 
 # REPAIR
-global_route -start_incremental
+# The database is timed here with the extraction that sign-off makes, so the
+# repairs keep only a few ps of margin (BDD_ECO_SETUP_MARGIN and
+# BDD_ECO_HOLD_MARGIN), not the clock-tree stage's margins for estimates. With
+# those, channel-13 got 289 hold buffers where sign-off's hold was met.
+set ::env(SETUP_SLACK_MARGIN) [expr {[info exists ::env(BDD_ECO_SETUP_MARGIN)] ? $::env(BDD_ECO_SETUP_MARGIN) : 5}]
+set ::env(HOLD_SLACK_MARGIN) [expr {[info exists ::env(BDD_ECO_HOLD_MARGIN)] ? $::env(BDD_ECO_HOLD_MARGIN) : 3}]
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
@@ -237,9 +242,6 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 
 # ROUTE
-global_route -end_incremental \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
 # The detailed router rips up and routes every net in its first passes,
 # however small the change. On the top that took 25 minutes with four
 # threads before the first repair pass. So every other net is held as a
@@ -254,6 +256,7 @@ proc hold_nets {free} {
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set piece [odb::dbWirePathShape]
+  set decoder [odb::dbWireDecoder]
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {[$net isSpecial] || $wire eq "NULL" || [dict exists $free [$net getName]]} {
@@ -274,6 +277,35 @@ proc hold_nets {free} {
           odb::dbSBox_create $special [$shape getTechLayer] \
             [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
         }
+      }
+    }
+
+    # Metal patches (RECT in DEF) belong to no path, so the path walk leaves
+    # them out, and the router would then report each one as a minimum area
+    # fault that it cannot mend. Each is four offsets in the wire's own
+    # encoding (opcode 14 and three operands), taken from the point before
+    # it on the layer of its path, which the decoder tracks.
+    set patches {}
+    set length [$wire length]
+    for {set index 0} {$index < $length} {incr index} {
+      if {([$wire getOpcode $index] & 0x1f) == 14} {
+        lappend patches [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
+      }
+    }
+    if {[llength $patches]} {
+      $decoder begin $wire
+      while {[set opcode [$decoder next]] != 12} {
+        if {$opcode == 4 || $opcode == 5} {
+          lassign [$decoder getPoint] x y
+        } elseif {$opcode == 8} {
+          set patches [lassign $patches offsets]
+          lassign $offsets x1 y1 x2 y2
+          odb::dbSBox_create $special [$decoder getLayer] \
+            [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
+        }
+      }
+      if {[llength $patches]} {
+        utl::error FLW 979 "[$net getName]: [llength $patches] metal patches left after decoding"
       }
     }
     foreach guide [$net getGuides] {
@@ -302,6 +334,62 @@ proc release_nets {held} {
   }
 }
 
+# Nets with a wire on M1 or M2 over a changed cell would keep the router
+# from its pins, so they are routed again as well.
+proc nearby_nets {cells margin} {
+  global block
+  set step 500
+  set grid {}
+  foreach name [dict keys $cells] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set x [expr {([$box xMin] - $margin) / $step}]} {$x <= ([$box xMax] + $margin) / $step} {incr x} {
+      for {set y [expr {([$box yMin] - $margin) / $step}]} {$y <= ([$box yMax] + $margin) / $step} {incr y} {
+        dict set grid $x,$y 1
+      }
+    }
+  }
+  set nearby {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    $paths begin $wire
+    while {![dict exists $nearby [$net getName]] && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $piece]} {
+        set shape [$piece cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer [$via getBottomLayer]
+        } else {
+          set layer [$shape getTechLayer]
+        }
+        if {$layer eq "NULL" || [$layer getRoutingLevel] > 2} {
+          continue
+        }
+        for {set x [expr {[$shape xMin] / $step}]} {$x <= [$shape xMax] / $step} {incr x} {
+          for {set y [expr {[$shape yMin] / $step}]} {$y <= [$shape yMax] / $step} {incr y} {
+            if {[dict exists $grid $x,$y]} {
+              dict set nearby [$net getName] 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return $nearby
+}
+
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -311,18 +399,38 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_drc.rpt
+lappend route_args -verbose 1 -drc_report_iter_step 5
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
+  set route_args $::env(DETAILED_ROUTE_ARGS)
+}
+lappend route_args -output_drc $::env(REPORTS_DIR)/eco_drc.rpt
 
-set held [hold_nets $rerouted]
-detailed_route {*}$route_args
-set violations [drt::detailed_route_num_drvs]
-release_nets $held
+# A database that the repairs left as it was is written back unrouted.
+set violations 0
+set touched [expr {[dict size $changed_cells] + [dict size $rerouted] + $removed_cells}]
+if {$touched} {
+  # Global routing runs afresh for every net, which took under two minutes
+  # on the top. Started incrementally ahead of the repairs, it stopped
+  # repair_timing with GRT-0703 on a pin that a move had shifted.
+  set grt_args [expr {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] ? $::env(GLOBAL_ROUTE_ARGS)
+    : {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}}]
+  global_route {*}$grt_args -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+  set nearby [nearby_nets $changed_cells 300]
+  utl::info FLW 980 "Nets beside the changed cells routed again: [dict size [dict remove $nearby {*}[dict keys $rerouted]]]"
+  set held [hold_nets [dict merge $rerouted $nearby]]
+  detailed_route {*}$route_args
+  set violations [drt::detailed_route_num_drvs]
+  release_nets $held
+} else {
+  utl::info FLW 981 "The repairs changed nothing, so nothing is routed again"
+}
 
 # ANTENNAS
 # A diode changes the pins of its net, so each round routes those nets
 # alone again.
 set rounds [expr {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] ? $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) : 0}]
-for {set round 0} {$round < $rounds && [check_antennas]} {incr round} {
+for {set round 0} {$touched && $round < $rounds && [check_antennas]} {incr round} {
   set nets_before [connection_snapshot]
   set cells_before [placement_snapshot]
   repair_antennas
@@ -332,7 +440,8 @@ for {set round 0} {$round < $rounds && [check_antennas]} {incr round} {
       dict set changed_cells $name 1
     }
   }
-  set held [hold_nets [changed_nets $nets_before [connection_snapshot] $changed_cells]]
+  set free [changed_nets $nets_before [connection_snapshot] $changed_cells]
+  set held [hold_nets [dict merge $free [nearby_nets $changed_cells 300]]]
   detailed_route {*}$route_args
   set violations [drt::detailed_route_num_drvs]
   release_nets $held

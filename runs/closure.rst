@@ -79,3 +79,46 @@ The repairs after the tree, now over every failing endpoint, took setup from
 repairs' margin, and inserted 2,027
 hold buffers. The run was stopped in global routing when channel-12 had to be
 rebuilt, since its views carry no hold buffers on the read data.
+
+Channel-13: the specification's hold budget
+-------------------------------------------
+
+Channel-13 (commit fe5b19c) repeated channel-12 from its floorplan with the
+read data's ``-min`` back at 0. Global placement came out identical, so
+placement was kept. The tree stage's hold repair inserted 3,719 buffers
+against channel-12's 3,219, about four for each read bit. The ECO stage timed
+the routed channel with a fresh extraction and found nothing to repair:
+
+::
+
+   stage  mode   corner    setup_wns    setup_tns     hold_wns     hold_tns   slew    cap fanout
+   route  func   SS             42.2          0.0         31.0          0.0      0      0      0
+   route  func   FF            193.5          0.0          3.5          0.0      0      0      0
+   route  shift  SS           2445.1          0.0         32.5          0.0      0      0      0
+   route  shift  FF           2520.2          0.0         11.0          0.0      0      0      0
+   [INFO FLW-0981] The repairs changed nothing, so nothing is routed again
+
+Its first ECO run, with the tree stage's margins of 30 ps setup and 15 ps
+hold, added 289 hold buffers where sign-off's hold was already met, and the
+router then stalled at 20 violations against the nets that it held, so the
+ECO now repairs to 5 ps of setup and 3 ps of hold. The channel's own clock
+report reads ``core_clk`` insertion 279.1 ps at SS and 184.0 ps at FF, skew
+41.6 and 45.0 ps, and ``rx_clk`` insertion 220.3 ps at SS.
+
+The port registers that take the read data (``u_ctrl/data_q``) are clocked
+about 47 ps after the channel's mean arrival at FF (clock report of
+channel-12, timed with ``-min 0``), which is why they need hold buffers at
+all. Clocked at the mean, the registers would need none, and the bank read
+would gain about 40 ps at SS. That is left for a later rebuild of the
+channel.
+
+Channel-13 signed off in both modes (``signoff run signoff/bdd_channel.toml
+--record``):
+
+::
+
+   figures: bench_pattern_cycles=28342 synth_cells=48062 die_area_um2=11963 core_area_um2=11493
+     cell_area_um2=6993 wire_length_um=2.0694e+05 power_mw=19.289 period_ns=0.943
+     setup_slack_ns=0.043518 hold_slack_ns=0.003506 timed_endpoints=27960 exceptions=26
+   SIGNOFF PASS bdd_channel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+     faults, record

@@ -196,3 +196,36 @@ that the stage does not produce.
      - 0
      - n/r
      - `first-full-pass <first-full-pass.rst>`_
+   * - channel-12
+     - channel
+     - dc380ab, read data -min 60 ps
+     - GDS, sign-off
+     - +47.7 (sign-off)
+     - 0.00
+     - +5.3 (sign-off)
+     - 0
+     - 0
+     - 6,957 (sign-off)
+     - `closure <closure.rst>`_
+   * - top-14
+     - top
+     - 77e1a46, channel-12's views
+     - global route (stopped)
+     - +30.0 after the tree
+     - 0.00
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `closure <closure.rst>`_
+   * - channel-13
+     - channel
+     - fe5b19c, read data -min 0
+     - GDS, ECO (nothing to repair)
+     - +42.2 (ECO timing, extracted)
+     - 0.00
+     - +3.5 (ECO timing, FF)
+     - 0
+     - 0
+     - see record
+     - `closure <closure.rst>`_
