@@ -29,3 +29,34 @@ $(2)/eco.odb: $(2)/eco.key
 	mv $(2)/eco.rpt.new $(2)/eco.rpt
 	mv $(2)/eco.new.odb $$@
 endef
+
+# SELFTEST
+# The stage must stop on a bad input, here the top's routed database:
+# constraints that time nothing, and a detailed route cut off after its
+# first pass, which leaves violations. DETAILED_ROUTE_END_ITERATION=0 still
+# runs that pass (25 minutes on the top with four threads).
+ECO_SELFTEST_DB ?= build/bdd_top/route.odb
+ECO_SELFTEST := build/eco_selftest
+
+# $(call eco_expect_fail,NAME,MESSAGE,COMMAND)
+eco_expect_fail = if $(3) > $(ECO_SELFTEST)/$(1).out 2>&1; then \
+    echo "FAIL $(1): the stage passed"; exit 1; \
+  elif grep -q '$(2)' $(ECO_SELFTEST)/$(1).out; then \
+    echo "PASS $(1)"; \
+  else \
+    echo "FAIL $(1): no $(2) in $(ECO_SELFTEST)/$(1).out"; exit 1; \
+  fi
+
+.PHONY: eco-selftest
+
+eco-selftest:
+	test -f $(ECO_SELFTEST_DB)
+	rm -rf $(ECO_SELFTEST)
+	mkdir -p $(ECO_SELFTEST)
+	touch $(ECO_SELFTEST)/untimed.sdc
+	@$(call eco_expect_fail,untimed,FLW-0978,$(call orfs_run,bdd_top,flow/eco.tcl,$(ECO_SELFTEST_DB),eco_selftest_untimed) \
+	  BDD_ECO_STAGE=route BDD_ECO_MODE=func BDD_ECO_SDC=$(CURDIR)/$(ECO_SELFTEST)/untimed.sdc \
+	  BDD_ECO_REPORT=$(CURDIR)/$(ECO_SELFTEST)/eco.rpt BDD_ECO_SPEF=$(CURDIR)/$(ECO_SELFTEST)/route.spef)
+	@$(call eco_expect_fail,violations,FLW-0975,$(call orfs_run,bdd_top,flow/eco.tcl,$(ECO_SELFTEST_DB),eco_selftest_violations) \
+	  BDD_ECO_DB=$(CURDIR)/$(ECO_SELFTEST)/eco.odb BDD_ECO_SPEF=$(CURDIR)/$(ECO_SELFTEST)/route.spef \
+	  DETAILED_ROUTE_END_ITERATION=0)

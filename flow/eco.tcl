@@ -166,6 +166,12 @@ set nets_before [connection_snapshot]
 # those, channel-13 got 289 hold buffers where sign-off's hold was met.
 set ::env(SETUP_SLACK_MARGIN) [expr {[info exists ::env(BDD_ECO_SETUP_MARGIN)] ? $::env(BDD_ECO_SETUP_MARGIN) : 5}]
 set ::env(HOLD_SLACK_MARGIN) [expr {[info exists ::env(BDD_ECO_HOLD_MARGIN)] ? $::env(BDD_ECO_HOLD_MARGIN) : 3}]
+# Buffer removal and rebuffering estimate the new nets from global routing,
+# which crashed OpenROAD (signal 11 in GlobalRouter::getPinGridPositions) on
+# top-15's routed database. The ECO's setup repair sizes cells, swaps pins
+# and swaps threshold voltages only.
+set ::env(SKIP_BUFFER_REMOVAL) 1
+set ::env(SETUP_MOVE_SEQUENCE) "sizeup,swap,vt_swap"
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
@@ -208,31 +214,23 @@ dict for {name place} $cells_before {
 }
 
 # A net is routed again when its pins changed or one of its cells was
-# added, moved or given a new footprint.
-proc changed_nets {before after cells} {
-  set changed {}
-  dict for {name pins} $after {
-    set differs [expr {![dict exists $before $name] || [dict get $before $name] ne $pins}]
-    foreach pin $pins {
-      if {$differs} {
-        break
-      }
-      set differs [dict exists $cells [lindex $pin 0]]
+# added, moved or given a new footprint. Its old wire ends on pins that are
+# no longer there, so it is removed and the net routed from new guides.
+set rerouted {}
+dict for {name pins} [connection_snapshot] {
+  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+  foreach pin $pins {
+    if {$changed} {
+      break
     }
-    if {$differs} {
-      dict set changed $name 1
-    }
+    set changed [dict exists $changed_cells [lindex $pin 0]]
   }
-  return $changed
-}
-
-# The old wire of such a net ends on pins that are no longer there, so it
-# is removed and the net routed from new guides.
-set rerouted [changed_nets $nets_before [connection_snapshot] $changed_cells]
-foreach name [dict keys $rerouted] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {$changed} {
+    dict set rerouted $name 1
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
 utl::info FLW 971 "ECO cells: [dict size $changed_cells] added, moved or of a new footprint, $removed_cells removed"
@@ -242,154 +240,11 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 
 # ROUTE
-# The detailed router rips up and routes every net in its first passes,
-# however small the change. On the top that took 25 minutes with four
-# threads before the first repair pass. So every other net is held as a
-# special net while the router runs, with its wire copied into special
-# shapes that the router only avoids, and gets its own wire back after.
-# Its guides are set aside meanwhile, since the router rejects guides of a
-# special net (DRT-0218).
-proc hold_nets {free} {
-  global block held_guides
-  set held {}
-  set held_guides {}
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set piece [odb::dbWirePathShape]
-  set decoder [odb::dbWireDecoder]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $free [$net getName]]} {
-      continue
-    }
-    set special [odb::dbSWire_create $net ROUTED]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $piece]} {
-        set shape [$piece cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
-        } else {
-          odb::dbSBox_create $special [$shape getTechLayer] \
-            [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-        }
-      }
-    }
-
-    # Metal patches (RECT in DEF) belong to no path, so the path walk leaves
-    # them out, and the router would then report each one as a minimum area
-    # fault that it cannot mend. Each is four offsets in the wire's own
-    # encoding (opcode 14 and three operands), taken from the point before
-    # it on the layer of its path, which the decoder tracks.
-    set patches {}
-    set length [$wire length]
-    for {set index 0} {$index < $length} {incr index} {
-      if {([$wire getOpcode $index] & 0x1f) == 14} {
-        lappend patches [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
-      }
-    }
-    if {[llength $patches]} {
-      $decoder begin $wire
-      while {[set opcode [$decoder next]] != 12} {
-        if {$opcode == 4 || $opcode == 5} {
-          lassign [$decoder getPoint] x y
-        } elseif {$opcode == 8} {
-          set patches [lassign $patches offsets]
-          lassign $offsets x1 y1 x2 y2
-          odb::dbSBox_create $special [$decoder getLayer] \
-            [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
-        }
-      }
-      if {[llength $patches]} {
-        utl::error FLW 979 "[$net getName]: [llength $patches] metal patches left after decoding"
-      }
-    }
-    foreach guide [$net getGuides] {
-      lappend held_guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    $net clearGuides
-    $net setSpecial
-    lappend held $net
-  }
-  utl::info FLW 973 "Nets held while routing: [llength $held]"
-  return $held
-}
-
-proc release_nets {held} {
-  global held_guides
-  foreach net $held {
-    $net destroySWires
-    $net clearSpecial
-  }
-  foreach entry $held_guides {
-    lassign $entry net layer via_layer box congested jumper connected
-    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    $guide setIsJumper $jumper
-    $guide setIsConnectedToTerm $connected
-  }
-}
-
-# Nets with a wire on M1 or M2 over a changed cell would keep the router
-# from its pins, so they are routed again as well.
-proc nearby_nets {cells margin} {
-  global block
-  set step 500
-  set grid {}
-  foreach name [dict keys $cells] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set box [$inst getBBox]
-    for {set x [expr {([$box xMin] - $margin) / $step}]} {$x <= ([$box xMax] + $margin) / $step} {incr x} {
-      for {set y [expr {([$box yMin] - $margin) / $step}]} {$y <= ([$box yMax] + $margin) / $step} {incr y} {
-        dict set grid $x,$y 1
-      }
-    }
-  }
-  set nearby {}
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set piece [odb::dbWirePathShape]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-      continue
-    }
-    $paths begin $wire
-    while {![dict exists $nearby [$net getName]] && [$paths getNextPath $path]} {
-      while {[$paths getNextShape $piece]} {
-        set shape [$piece cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set layer [$via getBottomLayer]
-        } else {
-          set layer [$shape getTechLayer]
-        }
-        if {$layer eq "NULL" || [$layer getRoutingLevel] > 2} {
-          continue
-        }
-        for {set x [expr {[$shape xMin] / $step}]} {$x <= [$shape xMax] / $step} {incr x} {
-          for {set y [expr {[$shape yMin] / $step}]} {$y <= [$shape yMax] / $step} {incr y} {
-            if {[dict exists $grid $x,$y]} {
-              dict set nearby [$net getName] 1
-            }
-          }
-        }
-      }
-    }
-  }
-  return $nearby
-}
-
+# The detailed router rips up and routes every net in its first two
+# passes, however small the change. Holding the unchanged nets as special
+# nets halved those passes on the top, but the router then left violations
+# that it could not mend where a rerouted net met a held one at a cell's
+# pins, so every net stays free.
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -409,42 +264,25 @@ lappend route_args -output_drc $::env(REPORTS_DIR)/eco_drc.rpt
 set violations 0
 set touched [expr {[dict size $changed_cells] + [dict size $rerouted] + $removed_cells}]
 if {$touched} {
-  # Global routing runs afresh for every net, which took under two minutes
-  # on the top. Started incrementally ahead of the repairs, it stopped
-  # repair_timing with GRT-0703 on a pin that a move had shifted.
+  # The global router takes only the nets that have no wire (6,711 um of
+  # them on top-13). Started incrementally ahead of the repairs instead, it
+  # stopped repair_timing with GRT-0703 on a pin that a move had shifted.
   set grt_args [expr {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] ? $::env(GLOBAL_ROUTE_ARGS)
     : {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}}]
   global_route {*}$grt_args -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-  set nearby [nearby_nets $changed_cells 300]
-  utl::info FLW 980 "Nets beside the changed cells routed again: [dict size [dict remove $nearby {*}[dict keys $rerouted]]]"
-  set held [hold_nets [dict merge $rerouted $nearby]]
   detailed_route {*}$route_args
   set violations [drt::detailed_route_num_drvs]
-  release_nets $held
 } else {
   utl::info FLW 981 "The repairs changed nothing, so nothing is routed again"
 }
 
 # ANTENNAS
-# A diode changes the pins of its net, so each round routes those nets
-# alone again.
 set rounds [expr {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] ? $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) : 0}]
 for {set round 0} {$touched && $round < $rounds && [check_antennas]} {incr round} {
-  set nets_before [connection_snapshot]
-  set cells_before [placement_snapshot]
   repair_antennas
-  set changed_cells {}
-  dict for {name place} [placement_snapshot] {
-    if {![dict exists $cells_before $name]} {
-      dict set changed_cells $name 1
-    }
-  }
-  set free [changed_nets $nets_before [connection_snapshot] $changed_cells]
-  set held [hold_nets [dict merge $free [nearby_nets $changed_cells 300]]]
   detailed_route {*}$route_args
   set violations [drt::detailed_route_num_drvs]
-  release_nets $held
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 

@@ -49,6 +49,10 @@ FORCE:
 # detailed router starts. The ECO stage (flow/eco.mk) repairs what the
 # routed database still misses, and finishing starts from its database.
 # Finishing copies what sign-off and the top read to DIR/results.
+# FINAL_FROM = route finishes from the routed database and leaves the ECO
+# stage out.
+FINAL_FROM ?= eco
+
 define backend
 $(2)/cts.key: $(2)/place.odb FORCE
 	@flow/stage_key $$@ $(3) 'DESIGN,CLOCK TREE' $(2)/place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/port_buffers.tcl \
@@ -74,11 +78,11 @@ $(2)/route.odb: $(2)/route.key
 
 $(call eco,$(1),$(2),$(3))
 
-$(2)/final.key: $(2)/eco.odb FORCE
-	@flow/stage_key $$@ $(3) DESIGN,ROUTING,FINISHING $(2)/eco.odb
+$(2)/final.key: $(2)/$(FINAL_FROM).odb FORCE
+	@flow/stage_key $$@ $(3) DESIGN,ROUTING,FINISHING $(2)/$(FINAL_FROM).odb
 
 $(2)/final.odb: $(2)/final.key
-	cp $(2)/eco.odb $$(call orfs_results,$(1))/5_route.odb
+	cp $(2)/$(FINAL_FROM).odb $$(call orfs_results,$(1))/5_route.odb
 	$$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	mkdir -p $(2)/results
 	cp $(2)/synth.v $(2)/results/1_synth.v
