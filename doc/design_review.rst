@@ -82,10 +82,15 @@ First review
      - Four logic levels in the select tree, read trunks on M6, SRAM clocks
        up to 80 ps early within the block skew.
      - flat placed timing (``make flat-timing-placed``, run top-11): bank
-       read -29.7 ps, requests -0.7 ps at SS with ideal clocks, within the
-       -47 ps placement target; routed flat timing (run top-13) fails the
-       bank read by 140.5 ps, since the top's tree clocks the SRAMs about
-       130 ps late (open)
+       read -29.7 ps, requests -0.7 ps at SS with ideal clocks. The top's
+       designed tree holds the SRAMs 30 ps ahead of its registers and the
+       registers at the channels' registers; routed flat timing of top-15
+       with channel-13 reads the bank read at -59.5 ps and the requests at
+       -10.5 ps, after the channel's read-data hold buffers (the
+       specification's hold budget of 0) took about 100 ps at SS. No
+       request register was added. The next steps are the channel's port
+       registers clocked at its mean arrival, which removes those buffers,
+       and an ECO that completes on the routed top (open)
    * - R9
      - A 42 um crossbar band carries about 1,350 wires across a vertical cut
        against 1,148 tracks after derate.

@@ -6,10 +6,10 @@ the sensor receive PHY and the host link. It contains four hardened copies
 of ``bdd_channel`` and 16 ``fakeram_256x128`` macros. These notes are for
 the chip team that places it.
 
-The block is not signed off. The figures below come from the routed
-layouts of run top-13 and run channel-11 and name their run. The closure
-run will replace them, and every figure that names top-13 or channel-11 is
-one to update then.
+The block is not signed off. Each figure below names the run that made it:
+the clock insertion comes from the routed layouts of run top-15 and
+channel-13, and the other figures still from run top-13 and channel-11,
+whose outline, pins and chains are the same.
 
 Outline and pins
 ----------------
@@ -109,7 +109,7 @@ on cells and nets, early and late, and 10% on the SRAMs, whose timing view
 is typical only.
 
 Insertion from the block's pin to the register clock pins, SRAM clock pins
-and the channels' registers included (top-13 with channel-11, extracted, no
+and the channels' registers included (top-15 with channel-13, extracted, no
 derate):
 
 .. list-table::
@@ -120,23 +120,22 @@ derate):
      - FF min, mean, max (ps)
      - Limit
    * - ``core_clk``
-     - 554.0, 598.2, 674.9
-     - 339.2, 390.2, 441.1
+     - 463.9, 494.4, 549.9
+     - 296.6, 328.4, 369.5
      - 595 ps, skew 100 ps
    * - ``pclk``
-     - 152.1, 164.9, 188.0
-     - 93.6, 106.6, 129.0
+     - 167.1, 172.6, 178.2
+     - 105.4, 110.9, 116.5
      -
    * - ``rx_clk0`` to ``rx_clk3``
      - lane table, below
      - lane table, below
      - 350 ps
 
-The ``core_clk`` figures miss their limits (675 ps against 595, 121 ps of
-skew against 100 at SS), which the closure run addresses. For balancing the
-chip's clock we suggest the mean register arrival that the port budgets
-count from: 597.4 ps at SS, 453.4 ps at TT and 373.9 ps at FF for
-``core_clk``, and 160.8, 123.7 and 103.9 ps for ``pclk`` (top-13, sign-off
+The ``core_clk`` figures meet their limits (86.0 ps of skew at SS, 72.9 ps
+at FF). For balancing the chip's clock we suggest the mean register arrival that the port budgets
+count from: 486.8 ps at SS, 379.4 ps at TT and 319.0 ps at FF for
+``core_clk``, and 168.9, 129.4 and 108.6 ps for ``pclk`` (top-15, sign-off
 figures). The chip registers that talk to the peak port and to APB should
 be clocked that much after the block's clock pin. The timing models also
 carry ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin,

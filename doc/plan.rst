@@ -646,7 +646,19 @@ Clocking
   typical-view derate), about 190 ps of repeated M6 wire over 460 um, four
   logic levels at about 40 ps (two for the set select, two for the channel
   select), 33 ps scan flop setup, 28 ps uncertainty and about 30 ps of
-  derate leave about 260 ps for skew and margin.
+  derate leave about 260 ps for skew and margin. Measured, both directions
+  of the bank paths are tight: after top-14's tree the reads and the
+  requests were both repaired just to the 30 ps margin. The SRAM clocks
+  are therefore held 30 ps ahead of the top's registers, and the bank
+  paths are closed by the repairs (LVT and SLVT cells within the 28% share)
+  rather than by a request register, which would cost a cycle of read
+  latency. On top-15 with channel-13 flat timing still reads the bank read
+  at -59.5 ps and the requests at -10.5 ps at SS. The largest single cost
+  is inside the channel: its read-data port registers are clocked about
+  47 ps after its mean arrival at FF, so the specification's hold budget
+  of 0 at ``mem_rd_data`` needs about four hold buffers a bit (about 100 ps
+  at SS). Clocking those registers at the channel's mean is the next change
+  to the channel.
 - Flops and clock buffers are LVT or RVT. SLVT stays at most 28% of cells
   at each level.
 - Hold is repaired at FF with 8 ps uncertainty and the macro pins' 50 ps

@@ -122,3 +122,114 @@ Channel-13 signed off in both modes (``signoff run signoff/bdd_channel.toml
      setup_slack_ns=0.043518 hold_slack_ns=0.003506 timed_endpoints=27960 exceptions=26
    SIGNOFF PASS bdd_channel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
      faults, record
+
+Top-15: tree, route and sign-off
+--------------------------------
+
+Top-15 (commits 4190c37 to 08d514d) was placed on channel-12's views, which
+differ from channel-13's only in the read data's timing arcs, and took its
+tree, global and detailed routing on channel-13's views (``make -o`` on the
+placed database, since the views' new content would otherwise have restarted
+the floorplan). The output port buffers now stand beside their pins. The
+tree stage balanced as follows, with the SRAMs held 30 ps early
+(``BDD_SRAM_EARLY``):
+
+::
+
+   [INFO FLW-0958] Balance at slow: 7 buffers ahead of the registers and SRAMs, 1 more ahead
+                   of the SRAMs; registers 2.9 ps before the channels' registers, SRAMs 32.9 ps
+                   before the registers
+
+Setup after the tree went from -200.9 ps (1,619 endpoints, the read data
+carrying the channel's new hold buffers) to -6.8 ps with the repairs; global
+route had no overflow on any layer and left -55.7 ps on 175 endpoints at its
+own estimate, and detailed routing ended with no violation. Flat timing at
+the tree stage (``make flat-timing-cts``) read the bank read at -39.9 ps and
+the requests at -6.6 ps at SS.
+
+The clock report of the routed top meets every clock target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``make clock-report``)
+     - top-13
+     - top-15 SS
+     - top-15 FF
+     - Limit
+   * - core_clk insertion over the block
+     - 674.9 ps (SS)
+     - 549.9 ps
+     - 369.5 ps
+     - 595 ps
+   * - core_clk skew over the block
+     - 120.8 ps (SS)
+     - 86.0 ps
+     - 72.9 ps
+     - 100 ps
+   * - core_clk skew inside a channel
+     - 40.7 ps (SS)
+     - 41.6 ps
+     - 45.0 ps
+     - 80 ps
+   * - rx_clk insertion, worst link
+     - 308.5 ps (SS)
+     - 312.5 ps
+     - 203.6 ps
+     - 350 ps
+
+The lanes stay within budget (worst -71.9 ps at SS and -44.4 ps at FF,
+``doc/lane_skew.rst``), the reset X-check passes 32 of 32 with
+``scan_out[14]`` known after every reset, the scan shift simulation passes
+all six top chains and three channel chains, and SLVT is 10.7% of the top's
+cells.
+
+Sign-off of top-15 (``signoff run signoff/bdd_top.toml``) passed 23 checks,
+among them DRC, LVS, equivalence, gate-level simulation at every start,
+crossings, structure, power and routing, and failed these:
+
+::
+
+   OPEN  slack   fail setup/func/SS: -0.034479 ns, u_bank3/u_sram0/u_ram/rd_out[50] to
+                 u_channel0/mem_rd_data[50]; 6 of 8492 endpoints miss
+                 fail hold/func/FF: -0.000941 ns, u_apb/tmpl_data_q[86]$_DFF_P_/QN to
+                 u_bank2/u_sram3/u_ram/wd_in[86]; 1 of 8340 endpoints miss
+   OPEN  clocks  fail slew/func/TT: 70.088 ps (at most 60), u_peak_out/entry[3][13]$_DFFE_PP_/CLK
+   OPEN  electrical  fail slew/func/SS: 14 pins over; worst place14237/Y 0.3918 ns (at most 0.32)
+   FAIL  exceptions  10 of 56 exceptions match no path in any mode (the core_rst_n bounds)
+   FAIL  ir      fail drop/VSS: 4.3116 % (at most 2), 30.2 mV at clkbuf_leaf_80_core_clk_regs
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-13 with channel-11
+     - top-15 with channel-13
+   * - Sign-off setup (views), SS
+     - -103 ps, 528 endpoints
+     - -34.5 ps, 6 endpoints
+   * - Sign-off hold, FF
+     - +9.8 ps
+     - -0.9 ps, 1 endpoint
+   * - Flat setup, SS (bank read / requests)
+     - -140.5 / -70.3 ps
+     - -59.5 / -10.5 ps
+   * - Flat hold, SS / FF
+     - -525.2 ps (port budgets at 0) / -333.1 ps
+     - +4.3 / -0.9 ps
+   * - Checks passed
+     - 19
+     - 23
+
+The ECO stage timed the routed top as sign-off does (setup -34.5 ps, hold
+-0.9 ps at FF, 14 slew pins at SS) and then crashed OpenROAD twice in its
+setup repair, in buffer removal and then in rebuffering (signal 11 in
+``GlobalRouter::getPinGridPositions``). The third run, limited to sizing,
+pin swaps and threshold voltage swaps, did not finish before this record was
+written, so top-15 was finished from its routed database
+(``FINAL_FROM=route``) and signed off as it stands. Its layout:
+
+.. image:: pictures/top_run15_route.png
+
+What was not run on top-15: the hand-off views and their check, and a second
+sign-off after an ECO.

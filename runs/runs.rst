@@ -229,3 +229,14 @@ that the stage does not produce.
      - 0
      - see record
      - `closure <closure.rst>`_
+   * - top-15
+     - top
+     - 08d514d, channel-13's views (placed on channel-12's)
+     - GDS, sign-off (ECO not finished)
+     - -34.5 (sign-off); flat -59.5
+     - -0.07
+     - -0.9 (sign-off, FF)
+     - 0
+     - 0
+     - 3,517 (sign-off)
+     - `closure <closure.rst>`_

@@ -11,51 +11,62 @@ refinement of each peak to a quarter pixel, the APB registers and the 64-bit
 peak record port. The block is built in ASAP7 with OpenROAD-flow-scripts and
 our own Tcl hooks.
 
-![Top routed, with the four channels as macros (run top-13)](runs/pictures/top_run13_route.png)
+![Top layout with the channel row, the crossbar band and the SRAM row (run top-15)](runs/pictures/top_run15_final.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have had
-a full sign-off run. The channel passes every check but the gate-level
-simulation; the top misses setup and hold after its clock tree (see below).
-The RTL is frozen at commit d374837.
+The design is **not signed off**. The channel signs off (SIGNOFF PASS, run
+channel-13). The top (run top-15, on channel-13) is routed to GDS and meets
+its clock-tree targets, but its sign-off fails on a 34.5 ps setup miss on
+six bank reads, one 0.9 ps hold miss, slew on 14 pins and one clock pin, a
+VSS drop of 4.3%, and five exceptions per mode that match no path. The RTL
+was frozen at commit d374837; the two changes since are listed in the plan
+("RTL freeze"). Release 1.0 has not been made: it needs a `make signoff` from
+a clean clone after the top signs off.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cycles per pattern, sustained | at most 46,000 | 28,342 | sign-off bench figure `bench_pattern_cycles`, RTL d374837 |
-| Channel setup and hold, SS and FF, both modes, extracted, 5% OCV | slack at least 0 | setup +26.3 ps, hold +7.7 ps | channel-11, sign-off |
-| Top setup and hold (channels by their views) | slack at least 0 | setup -103 ps at SS (528 endpoints) | top-13, sign-off |
-| Flat timing, top with four channels | slack at least 0 | setup -577.6 ps, hold -525.2 ps at SS (func); bank read -140.5 ps, requests -70.3 ps | top-13 with channel-11, `make flat-timing` |
-| Flat placed timing of the bank paths (R8) | -47 ps at placement | bank read -29.7 ps, requests -0.7 ps | top-11 with channel-9, `make flat-timing-placed` |
-| Lane data against its `rx_clk` at the capture flop | within 100 ps, SS and FF | worst of 40 lanes from the top's pins -88.3 ps at SS, -58.7 ps at FF | top-13 with channel-11, `make lane-skew` |
-| `rx_clk` insertion | at most 350 ps | 308.5 ps at SS from the top's pins | top-13 with channel-11, `make clock-report` |
-| `core_clk` insertion; skew in a channel | 595 ps; 80 ps | 281.3 ps; 40.7 ps at SS, 44.2 ps at FF | channel-11, `make clock-report` |
-| `core_clk` insertion and skew over the block | 595 ps, 100 ps | 674.9 ps, 120.8 ps at SS; 441.1 ps, 101.9 ps at FF | top-13 with channel-11, `make clock-report` |
-| Channel utilization at RTL freeze | 58% | 56.1% placed (6,448 um2 in 11,494 um2) | channel-9 |
-| Plain channels between partitions | at most 12 um | 10.37 um | top-11, `check_floorplan` |
-| Top global route overflow in the crossbar band (R9) | none | 0 on every layer; band cut 1,182 nets, 1,400 allowed | top-13, top-11 |
-| SLVT share at each level | at most 28% | channel 0.3%, top 10.4% of cells | channel-11, top-13 |
-| DRC, LVS, antennas, routing | clean | channel clean at sign-off; top routed with no violation, LVS clean, sign-off DRC in runs/first-full-pass.rst | channel-11, top-13 |
-| Coverage on RTL | 90% lines and branches | 99.6% lines, 99.1% branches | CI |
-| Mutants | 26 of 30, 14 of 20 control | top 25 of 30 (open), control 17 of 20; channel passes | CI, channel-11 |
+| Cycles per pattern, sustained | at most 46,000 | 28,342 | sign-off bench figure `bench_pattern_cycles` |
+| Channel sign-off, both modes | SIGNOFF PASS | PASS, 27 checks; setup +43.5 ps, hold +3.5 ps | channel-13, `signoff run --record` |
+| Channel outline (goal) | at most 11,964 um2 | 11,963 um2 (99.792 x 119.88 um) | channel-13 |
+| Top setup and hold (channels by their views) | slack at least 0 | setup -34.5 ps at SS (6 of 8,492 endpoints), hold -0.9 ps at FF (1 endpoint) | top-15, sign-off |
+| Flat timing, top with four channels, SS and FF, both modes | slack at least 0 | setup -59.5 ps at SS (bank read; requests -10.5 ps), hold -0.9 ps at FF; shift mode passes | top-15 with channel-13, `make flat-timing` |
+| `core_clk` insertion over the block | at most 595 ps | 549.9 ps at SS, 369.5 ps at FF | top-15 with channel-13, `make clock-report` |
+| `core_clk` skew over the block; inside a channel | 100 ps; 80 ps | 86.0 / 72.9 ps; 41.6 / 45.0 ps (SS / FF) | top-15, channel-13, `make clock-report` |
+| `rx_clk` insertion | at most 350 ps | 312.5 ps at SS from the top's pins | top-15 with channel-13, `make clock-report` |
+| Lane data against its `rx_clk` at the capture flop | within 100 ps, SS and FF | worst of 40 lane edges -71.9 ps at SS, -44.4 ps at FF | top-15 with channel-13, `make lane-skew`, `doc/lane_skew.rst` |
+| Clock slew at register pins | at most 60 ps at TT | 70.1 ps on one of 2,752 top pins | top-15, sign-off |
+| Static IR drop | at most 2% | top VSS 4.31% (open); channel passes | top-15, channel-13, sign-off |
+| Channel utilization at RTL freeze | 58% | 56.2% placed | channel-13, `make utilization` |
+| SLVT share at each level | at most 28% | channel 0.0%, top 10.7% of cells | channel-13, top-15 |
+| Top global route overflow (R9) | none | 0 on every layer | top-15 |
+| DRC, LVS, routing | clean | clean at both levels | channel-13, top-15, sign-off |
+| Reset X-check, scan shift | every output known; every chain shifts | 32 of 32; 6 top and 3 channel chains pass | top-15 with channel-13 |
+| Gate-level simulation | every run, every start | passes at both levels | channel-13, top-15, sign-off |
+| Coverage on RTL | 90% lines and branches | passes (sign-off coverage) | top-15 sign-off |
+| Mutants | 26 of 30, 14 of 20 control | top 25 of 30 (open), control passes; channel passes | top-15, channel-13 |
 
 ## Open items
 
-Every open item stands in `signoff/pending` with its figure and cause:
+Every open item stands in `signoff/pending` with its figure and cause. In
+short:
 
-- Top timing after the clock tree: the stock tree puts the SRAMs on the
-  channels' macro tree and clocks them about 130 ps behind the channels'
-  flops, so the bank read fails at the top and in flat timing. Trials with
-  the channels' insertion left out and with the SRAMs hung on register
-  leaves were worse; a tree built to the plan (SRAMs on the register tree,
-  channel pins early by their insertion) is the next step.
-- Gate-level simulation: the top's bank-conflict and lockstep assertions
-  fire at the first edges of the all-ones and one random power-up state,
-  before any reset edge, since they are qualified by a synchronized reset
-  that itself starts at a random value.
-- The mutant check catches 25 of 30 mutants over all modules (bar 26); the
-  five survivors change no port under any input that the specification
-  allows (reasons in `signoff/pending`).
+- Bank read: the channel's read-data port registers are clocked about 47 ps
+  after its mean arrival at FF, so the specification's hold budget of 0
+  costs about four hold buffers a bit (about 100 ps at SS). Clocking those
+  registers at the mean is the next change to the channel.
+- The ECO stage crashed OpenROAD twice in its setup repair on top-15
+  (buffer removal, then rebuffering); a run limited to sizing and threshold
+  voltage swaps had not finished when these figures were taken, so top-15
+  was finished from its routed database.
+- The top's VSS drop (4.31% beside channel 1's north edge) and the
+  `core_rst_n` bounds that match no path at sign-off are not yet explained.
+- The channel views read the bank read about 25 ps better than flat timing
+  (`runs/views-against-flat.rst`), and the hand-off check found the top
+  model's output arcs early (top-13); neither was run on top-15.
+- 25 of 30 mutants are caught at the top; the five survivors show only at
+  inputs or clock rates outside the specification (plan, "Mutants that stay
+  open").
 
 The run records are in `runs/` (`runs/runs.rst` is the table, and
 `runs/signoff.csv` holds the sign-off command's recorded figures).
@@ -91,7 +102,9 @@ make ci           # the test command: model test, cases, sign-off lock/design/be
                   # early sign-off of both levels; ends with "N passed, N failed"
 make layouts      # both levels to GDS (the channel first, the top on its routed views)
 make signoff      # layouts, the sign-off command on both levels and our own scripts
-make views        # hand-off views under build/handoff/
+make views        # hand-off views under build/handoff/ and their own check
+make flat-timing-cts  # the top after its tree against the routed channel, flat
+make view-compare # channel views against flat timing, path by path
 make cases        # regenerate tests/cases from the model
 make unit-tests   # unit harnesses under tests/
 ```
