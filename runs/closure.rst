@@ -231,5 +231,11 @@ written, so top-15 was finished from its routed database
 
 .. image:: pictures/top_run15_route.png
 
+``make view-compare`` on top-15 with channel-13 still fails: all 40 of the
+worst setup paths across the boundary read 21 to 49 ps better with the
+channel views than flat at SS (worst pair -34.5 ps against -59.5 ps, through
+``u_channel0/mem_rd_data[50]``), while hold passes at SS and one of 40 pairs
+differs at FF (``u_channel1/core_rst_n``, 38.7 ps against 17.5 ps).
+
 What was not run on top-15: the hand-off views and their check, and a second
 sign-off after an ECO.

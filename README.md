@@ -61,9 +61,10 @@ short:
   was finished from its routed database.
 - The top's VSS drop (4.31% beside channel 1's north edge) and the
   `core_rst_n` bounds that match no path at sign-off are not yet explained.
-- The channel views read the bank read about 25 ps better than flat timing
-  (`runs/views-against-flat.rst`), and the hand-off check found the top
-  model's output arcs early (top-13); neither was run on top-15.
+- The channel views read the worst setup paths across the boundary 21 to
+  49 ps better than flat timing (`make view-compare` on top-15), and the
+  hand-off check found the top model's output arcs early on top-13; the
+  hand-off views were not written from top-15.
 - 25 of 30 mutants are caught at the top; the five survivors show only at
   inputs or clock rates outside the specification (plan, "Mutants that stay
   open").
