@@ -108,13 +108,17 @@ set_false_path -hold -from [get_ports {rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
 # CHANNEL CORE RESETS INTO RX_CLK
 # Each channel synchronizes its core_rst_n pin once more into rx_clk. The
 # top's synchronized core reset is bounded there by the shift period. The
-# bound is needed with the channel as a view too, because the view turns the
-# channel's own bound into a plain setup check against rx_clk.
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -through [get_pins u_channel0/core_rst_n] -to [get_clocks rx_clk0]
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -through [get_pins u_channel1/core_rst_n] -to [get_clocks rx_clk1]
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -through [get_pins u_channel2/core_rst_n] -to [get_clocks rx_clk2]
-set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -through [get_pins u_channel3/core_rst_n] -to [get_clocks rx_clk3]
-set_false_path -hold -from [get_clocks core_clk] -through [get_pins u_channel*/core_rst_n] -to [get_clocks rx_clk*]
+# path exists flat (BDD_FLAT) and, through the channel views, while the
+# flow leaves scan enable and test mode free (BDD_SCAN_FREE), where it was
+# timed as a plain setup check (-775 ps, run top-14). With the mode's case
+# analysis, as sign-off reads the views, there is no such path.
+if {[info exists ::env(BDD_FLAT)] || [info exists ::env(BDD_SCAN_FREE)]} {
+  set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -through [get_pins u_channel0/core_rst_n] -to [get_clocks rx_clk0]
+  set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -through [get_pins u_channel1/core_rst_n] -to [get_clocks rx_clk1]
+  set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -through [get_pins u_channel2/core_rst_n] -to [get_clocks rx_clk2]
+  set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -through [get_pins u_channel3/core_rst_n] -to [get_clocks rx_clk3]
+  set_false_path -hold -from [get_clocks core_clk] -through [get_pins u_channel*/core_rst_n] -to [get_clocks rx_clk*]
+}
 
 # APB CROSSING SYNCHRONIZERS
 set into_core [get_pins {u_apb/u_tile_req_sync/stage1_q*/D u_apb/u_cfg_req_sync/stage1_q*/D

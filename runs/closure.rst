@@ -239,3 +239,11 @@ differs at FF (``u_channel1/core_rst_n``, 38.7 ps against 17.5 ps).
 
 What was not run on top-15: the hand-off views and their check, and a second
 sign-off after an ECO.
+
+The five ``core_rst_n`` bounds of each mode matched no path at sign-off,
+which reads the channel views with the mode's case analysis, while the flow,
+which leaves scan enable and test mode free, timed the same pins as a
+-775 ps setup path without them (top-14). The SDC now sets them only in the
+flow (``BDD_SCAN_FREE``) and in flat timing (``BDD_FLAT``); the early
+sign-off of the top then passes its exceptions check (3 of 3). Top-15 was
+built with the bounds set everywhere, which the flow reads in the same way.

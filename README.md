@@ -17,7 +17,9 @@ The design is **not signed off**. The channel signs off (SIGNOFF PASS, run
 channel-13). The top (run top-15, on channel-13) is routed to GDS and meets
 its clock-tree targets, but its sign-off fails on a 34.5 ps setup miss on
 six bank reads, one 0.9 ps hold miss, slew on 14 pins and one clock pin, a
-VSS drop of 4.3%, and five exceptions per mode that match no path. The RTL
+VSS drop of 4.3%. Its five `core_rst_n` bounds per mode matched no path at
+sign-off; they now apply only in the flow and in flat timing, where the path
+exists. The RTL
 was frozen at commit d374837; the two changes since are listed in the plan
 ("RTL freeze"). Release 1.0 has not been made: it needs a `make signoff` from
 a clean clone after the top signs off.
@@ -59,8 +61,8 @@ short:
   (buffer removal, then rebuffering); a run limited to sizing and threshold
   voltage swaps had not finished when these figures were taken, so top-15
   was finished from its routed database.
-- The top's VSS drop (4.31% beside channel 1's north edge) and the
-  `core_rst_n` bounds that match no path at sign-off are not yet explained.
+- The top's VSS drop (4.31% beside channel 1's north edge) is not yet
+  explained.
 - The channel views read the worst setup paths across the boundary 21 to
   49 ps better than flat timing (`make view-compare` on top-15), and the
   hand-off check found the top model's output arcs early on top-13; the
