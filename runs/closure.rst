@@ -247,3 +247,16 @@ which leaves scan enable and test mode free, timed the same pins as a
 flow (``BDD_SCAN_FREE``) and in flat timing (``BDD_FLAT``); the early
 sign-off of the top then passes its exceptions check (3 of 3). Top-15 was
 built with the bounds set everywhere, which the flow reads in the same way.
+
+The sign-off of top-15 with ``--record`` finished after these records were
+first written: 23 passed; failed ir and exceptions; open mutants, slack,
+clocks and electrical (``runs/signoff.csv``). The ECO stage also finished on
+top-15 (44.5 minutes at six threads, 37 of them in detailed routing, which
+repeats two full passes however small the change): setup at SS went from
+-34.5 to -0.9 ps, hold at FF from -0.9 to +4.2 ps and slew pins at SS from
+14 to 8, timed with the SDC of its start. Its database was not finished or
+signed off. The after rows of ``build/bdd_top/eco.rpt`` are not the ECO's,
+since the SDC changed (commit 5cf9a70) between its before and after timing.
+With that SDC the ``core_rst_n`` path into ``rx_clk0`` is still timed with
+the mode's case analysis, at -861 ps, so the change of 5cf9a70 is in doubt;
+it stands in ``signoff/pending``.

@@ -14,16 +14,16 @@ bdd_channel,synth_cells,48062
 bdd_channel,timed_endpoints,27960
 bdd_channel,wire_length_um,206938
 bdd_top,bench_pattern_cycles,28342
-bdd_top,cell_area_um2,3725.19
-bdd_top,core_area_um2,135438
-bdd_top,die_area_um2,137057
+bdd_top,cell_area_um2,3516.87
+bdd_top,core_area_um2,134491
+bdd_top,die_area_um2,136105
 bdd_top,excepted_endpoints,1108
 bdd_top,exceptions,56
-bdd_top,hold_slack_ns,0.009757
+bdd_top,hold_slack_ns,-0.000941
 bdd_top,max_delays_ns,13.443
 bdd_top,period_ns,0.943
-bdd_top,power_mw,199.24
-bdd_top,setup_slack_ns,-0.102961
-bdd_top,synth_cells,19142
+bdd_top,power_mw,198.134
+bdd_top,setup_slack_ns,-0.034479
+bdd_top,synth_cells,19531
 bdd_top,timed_endpoints,17204
-bdd_top,wire_length_um,692548
+bdd_top,wire_length_um,690224
