@@ -27,7 +27,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # CHANNELS
 # The channel's M6 straps are its supply pins; the top's M7 straps cross them.
-define_pdn_grid -name channels -voltage_domains CORE -macro -cells bdd_channel -halo {1.0 1.0 1.0 1.0}
+# The halo that keeps the top's M5 and M6 off a channel is half a micron, so
+# that the rails of the first rows outside the channel's 1 um keep-out get
+# their vias. With 1 um the M5 straps stopped 0.08 um short of the rail
+# at the keep-out's edge, which was then fed only from the gaps between
+# the channels: 4.31% of VSS drop along 140 um of rail (run top-15).
+define_pdn_grid -name channels -voltage_domains CORE -macro -cells bdd_channel -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid channels -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # SRAMS
