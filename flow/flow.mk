@@ -56,7 +56,7 @@ FINAL_FROM ?= eco
 define backend
 $(2)/cts.key: $(2)/place.odb FORCE
 	@flow/stage_key $$@ $(3) 'DESIGN,CLOCK TREE' $(2)/place.odb flow/pre_cts.tcl flow/post_cts.tcl flow/port_buffers.tcl \
-	  $$(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl flow/$(1)/capture_clock.tcl flow/$(1)/clock_tree.tcl) $(4)
+	  $$(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl flow/$(1)/capture_clock.tcl flow/$(1)/read_clock.tcl flow/$(1)/clock_tree.tcl) $(4)
 
 $(2)/cts.odb: $(2)/cts.key
 	$$(call orfs,$(1)) do-4_1_cts do-4_cts
