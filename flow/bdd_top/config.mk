@@ -62,11 +62,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(BDD_FLOW)/bdd_top/pre_cts.tcl
 export POST_CTS_TCL           = $(BDD_FLOW)/bdd_top/post_cts.tcl
 # How far ahead of the top's registers the SRAM clocks stand, in ps (at
-# most 40, within the block's skew). After the tree of top-14 the bank
-# reads and the requests were both repaired to the 30 ps margin; the
-# channel's hold buffers on the read data then take about 100 ps at SS
-# from the reads alone, so the SRAMs are clocked early to share the loss.
-export BDD_SRAM_EARLY         = 30
+# most 40, within the block's skew). It shares the margin between the bank
+# reads and the requests. At 30 on top-15 the reads missed by 34.5 ps at
+# SS, most of it the channel's read-data hold buffers; the channel now
+# clocks those registers on a branch of their own that needs none, and
+# the requests take the margin back.
+export BDD_SRAM_EARLY         = 10
+
+# Slew and capacitance are repaired to 80% of their limits, since routing
+# detours took 14 pins of top-15 over the slew limit after the global-route
+# repair.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 
 # ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
