@@ -627,7 +627,11 @@ Bank ``b`` sits above channel ``b``. Each bank is two facing pairs of macros
   M7 and crosses the channels on M7 only.
 - Power: followpin rails on M1 and M2, M5 and M6 straps in the channels, M7
   to M9 straps at the top. Of the 3% drop limit, the top holds 2% and the
-  channel 1%, counting 4 mW for each SRAM.
+  channel 1%, counting 4 mW for each SRAM. The top's M5 and M6 stay 0.5 um
+  off a channel, inside its 1 um placement keep-out. With 1 um, the M5
+  straps stopped short of the rail at the keep-out's edge, which was then
+  fed only from the gaps between the channels (4.31% of VSS drop on
+  top-15).
 
 Clocking
 --------
@@ -648,17 +652,26 @@ Clocking
   select), 33 ps scan flop setup, 28 ps uncertainty and about 30 ps of
   derate leave about 260 ps for skew and margin. Measured, both directions
   of the bank paths are tight: after top-14's tree the reads and the
-  requests were both repaired just to the 30 ps margin. The SRAM clocks
-  are therefore held 30 ps ahead of the top's registers, and the bank
-  paths are closed by the repairs (LVT and SLVT cells within the 28% share)
-  rather than by a request register, which would cost a cycle of read
-  latency. On top-15 with channel-13 flat timing still reads the bank read
-  at -59.5 ps and the requests at -10.5 ps at SS. The largest single cost
-  is inside the channel: its read-data port registers are clocked about
-  47 ps after its mean arrival at FF, so the specification's hold budget
-  of 0 at ``mem_rd_data`` needs about four hold buffers a bit (about 100 ps
-  at SS). Clocking those registers at the channel's mean is the next change
-  to the channel.
+  requests were both repaired just to the 30 ps margin. They are closed by
+  the repairs (LVT and SLVT cells within the 28% share) and by the SRAM
+  clocks' lead on the top's registers, not by a request register, which
+  would cost a cycle of read latency.
+- The channel's read-data port registers (``u_ctrl/data_q``, 128 of them
+  beside the ``mem_rd_data`` pins on its north edge) are clocked from a
+  branch of their own (``flow/bdd_channel/read_clock.tcl``). Left on the
+  tree builder's leaves, they hung at the end of long level-4 wires, whose
+  delay is mostly wire: 20 ps early at SS and 25 ps late at FF against the
+  mean (channel-13). The hold budget of 0 at ``mem_rd_data`` then needed
+  about four hold buffers a bit, about 100 ps of the bank read at SS, and
+  the top's bank reads missed by 34.5 ps (top-15). The branch is a chain of
+  BUFx4f from the ``core_clk`` pin and four BUFx12f leaf drivers of 32
+  registers each. Its length is set by timing after the tree, so that the
+  registers are clocked at least 5 ps ahead of the mean at both corners
+  (10 stages on channel-14: 6 ps ahead at SS, 21 ps at FF). Clocked later
+  at SS, the SS hold check, whose 5% derates weigh more there, needed two
+  buffers a bit. After the tree the read bits carry one hold buffer, not
+  four, and the SRAM clocks now lead the top's registers by 10 ps, not 30,
+  which gives the requests their margin back.
 - Flops and clock buffers are LVT or RVT. SLVT stays at most 28% of cells
   at each level.
 - Hold is repaired at FF with 8 ps uncertainty and the macro pins' 50 ps

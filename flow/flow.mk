@@ -48,7 +48,9 @@ FORCE:
 # Global route runs on its own, so that overflow is judged before the
 # detailed router starts. The ECO stage (flow/eco.mk) repairs what the
 # routed database still misses, and finishing starts from its database.
-# Finishing copies what sign-off and the top read to DIR/results.
+# Finishing copies what sign-off and the top read to DIR/results. The routed
+# SDC is kept beside the routed database, since finishing reads it with
+# whichever database it starts from.
 # FINAL_FROM = route finishes from the routed database and leaves the ECO
 # stage out.
 FINAL_FROM ?= eco
@@ -74,6 +76,7 @@ $(2)/route.key: $(2)/grt.odb FORCE
 
 $(2)/route.odb: $(2)/route.key
 	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $$(call orfs_results,$(1))/5_route.sdc $(2)/route.sdc
 	cp $$(call orfs_results,$(1))/5_route.odb $$@
 
 $(call eco,$(1),$(2),$(3))
@@ -83,6 +86,7 @@ $(2)/final.key: $(2)/$(FINAL_FROM).odb FORCE
 
 $(2)/final.odb: $(2)/final.key
 	cp $(2)/$(FINAL_FROM).odb $$(call orfs_results,$(1))/5_route.odb
+	cp $(2)/route.sdc $$(call orfs_results,$(1))/5_route.sdc
 	$$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	mkdir -p $(2)/results
 	cp $(2)/synth.v $(2)/results/1_synth.v
