@@ -248,6 +248,47 @@ dict for {name inputs} $late_leaves {
 }
 utl::info FLW 960 "Late leaves: [dict size $late_leaves] branches late, $split given a buffer of their own"
 
+# FAR SINKS
+# One leaf in the band also clocked peak port registers 62 um down the gap
+# between channels 1 and 2, and their clock pins read 70 ps of slew at TT
+# against 60 (top-15). Registers more than 40 um from their leaf buffer
+# get a copy of it at their centre, fed from the leaf's own input, so that
+# they stay at the leaf's level.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+set far_leaves 0
+foreach leaf $leaves {
+  lassign [center [$leaf getBBox]] x y
+  set far {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [center [[$iterm getInst] getBBox]] sink_x sink_y
+    if {abs($sink_x - $x) + abs($sink_y - $y) > 40 * $micron} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} continue
+  set far_x 0
+  set far_y 0
+  foreach iterm $far {
+    lassign [center [[$iterm getInst] getBBox]] sink_x sink_y
+    set far_x [expr {$far_x + $sink_x / [llength $far]}]
+    set far_y [expr {$far_y + $sink_y / [llength $far]}]
+  }
+  set net [clock_buffer [$leaf getName]_far [[$leaf findITerm A] getNet] $far_x $far_y [$leaf getMaster]]
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  incr far_leaves
+  utl::info FLW 961 "Far sinks: [llength $far] registers of [$leaf getName] moved to a copy at ([expr {$far_x / $micron}], [expr {$far_y / $micron}]) um"
+}
+utl::info FLW 962 "Far sinks: $far_leaves leaves gave their far registers a copy of their buffer"
+
 # BALANCE
 # The register tree and the SRAM H share a chain at the pin, which holds
 # the top's registers at the channels' registers at SS: the channel pins'
