@@ -852,7 +852,9 @@ of them changes a port under inputs that this document allows:
    * - over-range sign of a multiplier
      - products stay within 17 bits at shift 14
    * - test enable of a butterfly clock gate
-     - ``scan_en`` is 0 in functional use
+     - the mutant differs only with ``scan_en`` at 1 and ``test_mode`` at
+       0, a setting that neither mode uses (both are 0 in functional use
+       and 1 in shift)
    * - hybrid flag of the AGU reloaded without a start
      - the operation fields only change at a start
    * - bit 1 of the link FIFO read pointer seen in ``rx_clk``
@@ -862,5 +864,13 @@ of them changes a port under inputs that this document allows:
 The link pushes at most one binned point every two ``rx_clk`` cycles and
 the core side takes each entry within a few ``core_clk`` cycles, so at the
 specified clock rates the link FIFO never fills beyond half. Only a
-``core_clk`` far below its specified rate would show the last mutant, and
-the testbench has no such run.
+``core_clk`` far below its specified rate, or stopped while a link is
+sending, would show the last mutant, and neither is a specified condition.
+A copy of the testbench that recorded the writer's view of every link
+FIFO over the basic, workload, reset, back-pressure, link-error and
+template runs saw at most two entries in use (three in the link-error
+run) outside reset. The read side stalls only while the tile writer's
+four-word queue is full, and that queue held at most two words in those
+runs. A reset does not help either: in every order the read side leaves
+reset first, and the pointer synchronizers settle to 0 within the
+specified reset lengths.
