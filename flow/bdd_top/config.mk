@@ -26,6 +26,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BDD_SRAM) $(BDD_CHANNEL_VIEWS)/bd
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BDD_SRAM) $(BDD_CHANNEL_VIEWS)/bdd_channel_fast.lib
 export TYP_LIB_FILES  = $(TC_NLDM_LIB_FILES) $(BDD_SRAM) $(BDD_CHANNEL_VIEWS)/bdd_channel_typ.lib
 
+# Slew and capacitance are repaired to 80% of their limits, since routing
+# detours took 14 pins of top-15 over the slew limit after the global-route
+# repair.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # SYNTHESIS
 export ASAP7_USE_VT            = LVT RVT SLVT
 export CORNER                  = WC
@@ -69,14 +75,13 @@ export POST_CTS_TCL           = $(BDD_FLOW)/bdd_top/post_cts.tcl
 # the requests take the margin back.
 export BDD_SRAM_EARLY         = 10
 
-# Slew and capacitance are repaired to 80% of their limits, since routing
-# detours took 14 pins of top-15 over the slew limit after the global-route
-# repair.
-export SLEW_MARGIN = 20
-export CAP_MARGIN  = 20
-
 # ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# The ECO times the top through the channel views, which read paths across
+# a channel's edge 21 to 49 ps better than flat timing (top-15), since
+# their check arcs carry no derate. It therefore keeps 25 ps of setup
+# margin here, where the channel's own ECO keeps 5.
+export BDD_ECO_SETUP_MARGIN = 25
 export SKIP_REPORT_METRICS = 1
 
 # FINISHING
