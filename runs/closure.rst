@@ -260,3 +260,71 @@ since the SDC changed (commit 5cf9a70) between its before and after timing.
 With that SDC the ``core_rst_n`` path into ``rx_clk0`` is still timed with
 the mode's case analysis, at -861 ps, so the change of 5cf9a70 is in doubt;
 it stands in ``signoff/pending``.
+
+Channel-14: a clock branch for the read data
+--------------------------------------------
+
+Channel-13's read-data port registers sat on the tree builder's leaves at
+the end of long level-4 wires. Wire delay does not scale with the corner
+as cell delay does, so these registers were about 20 ps early at SS and
+25 ps late at FF against the mean (a probe of channel-13's final database
+with its SPEF, one corner a session). The hold budget of 0 at
+``mem_rd_data`` at FF then cost about four hold buffers on every read bit,
+and the top's bank read missed by 34.5 ps on top-15.
+
+Channel-14 (commit 6748db6, restarted from channel-13's placement) moves
+the 128 registers after the tree to a branch of their own
+(``flow/bdd_channel/read_clock.tcl``): BUFx4f stages from the ``core_clk``
+pin on the same edge and four BUFx12f leaf drivers. The script adds stages
+until the registers would come later than 5 ps ahead of the mean at either
+corner:
+
+::
+
+   [INFO FLW-0954] Read-data branch, 10 stages: slow -6.1 fast -21.0 ps from the mean
+   [INFO FLW-0954] Read-data branch, 11 stages: slow 10.1 fast -11.7 ps from the mean
+   [INFO FLW-0956] Read-data branch: 128 registers behind four leaf drivers and 10 stages, slow -6.1 fast -21.0 ps from the mean
+
+A first trial kept the registers 10 ps ahead at FF only (11 stages, 10 ps
+late at SS), and the tree stage still put two hold buffers on each bit for
+the SS hold check. The ECO stage repaired one slew pin and one hold
+endpoint and routed them clean:
+
+::
+
+   stage  mode   corner    setup_wns    setup_tns     hold_wns     hold_tns   slew    cap fanout
+   route  func   SS             54.3          0.0          1.6          0.0     18      0      0
+   route  func   FF            196.9          0.0          6.7          0.0     36      0      0
+   eco    func   SS             53.8          0.0          6.1          0.0      0      0      0
+   eco    func   FF            196.7          0.0          6.8          0.0      0      0      0
+   [INFO FLW-0974] ECO routing violations: 0
+
+The read paths from ``mem_rd_data`` into ``u_ctrl/data_q``, timed on the
+final databases with their SPEF (same probe):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Channel-13
+     - Channel-14
+   * - Hold buffers on a read bit (mean)
+     - 3.94
+     - 0.99
+   * - Worst setup slack at SS, channel budget (ps)
+     - 58.8
+     - 146.4
+   * - Worst hold slack at SS / FF (ps)
+     - 73.7 / 15.1
+     - 5.2 / 9.6
+   * - Register clock arrival at SS (ps, late)
+     - 273.9 to 285.0
+     - 275.8 to 284.9
+
+The channel's clock report: ``core_clk`` 244.3 to 285.3 ps at SS and 141.1
+to 187.1 ps at FF over 6,373 registers, ``rx_clk`` at most 220.7 ps at SS.
+The same commit built again from a clean clone on eight threads gave the
+same ECO report line for line.
+
+.. image:: pictures/channel_run14_final.png
+   :width: 360
