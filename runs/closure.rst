@@ -323,8 +323,8 @@ final databases with their SPEF (same probe):
 
 The channel's clock report: ``core_clk`` 244.3 to 285.3 ps at SS and 141.1
 to 187.1 ps at FF over 6,373 registers, ``rx_clk`` at most 220.7 ps at SS.
-The same commit built again from a clean clone on eight threads gave the
-same ECO report line for line.
+The release run (commit 180bc0f, clean clone, eight threads) built the
+channel from the same files and gave the same ECO report line for line.
 
 .. image:: pictures/channel_run14_final.png
    :width: 360
