@@ -108,18 +108,19 @@ set_false_path -hold -from [get_ports {rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}]
 # CHANNEL CORE RESETS INTO RX_CLK
 # Each channel synchronizes its core_rst_n pin once more into rx_clk. The
 # top's synchronized core reset, one copy register a channel, is bounded
-# there by the shift period. The bound runs from the copy register, which is
-# a leaf cell in flat timing and through the channel views alike. Named at
-# the channel's pin, or from the clock through the register's output, it
-# was applied by timing but found matching no path by sign-off's
-# exceptions check; left out, the path was timed as a plain setup check
-# (-894 ps at SS, run top-15).
+# there by the shift period. The bound runs from the copy register's clock
+# pin, a leaf pin in flat timing and through the channel views alike. Named
+# at the channel's pin, or from the clock through the register's output, it
+# was applied by timing but found matching no path by sign-off's exceptions
+# check; left out, the path was timed as a plain setup check (-894 ps at SS,
+# run top-15). The flow's write_sdc drops a -from that names a cell.
 set copies [get_cells {g_channel_reset*copy_q*}]
 if {[llength $copies] != 4} { error "found [llength $copies] channel reset copy registers, 4 expected" }
 foreach copy $copies {
   regexp {\[(\d)\]} [get_full_name $copy] -> link
-  set_max_delay -ignore_clock_latency 10000 -from $copy -to [get_clocks rx_clk$link]
-  set_false_path -hold -from $copy -to [get_clocks rx_clk$link]
+  set clock_pin [get_pins -of_objects $copy -filter "is_register_clock == 1"]
+  set_max_delay -ignore_clock_latency 10000 -from $clock_pin -to [get_clocks rx_clk$link]
+  set_false_path -hold -from $clock_pin -to [get_clocks rx_clk$link]
 }
 
 # APB CROSSING SYNCHRONIZERS
