@@ -1,18 +1,18 @@
 name,figure,value
 bdd_channel,bench_pattern_cycles,28342
-bdd_channel,cell_area_um2,6993.03
+bdd_channel,cell_area_um2,7002.64
 bdd_channel,core_area_um2,11493.2
 bdd_channel,die_area_um2,11963.1
 bdd_channel,excepted_endpoints,92
 bdd_channel,exceptions,26
-bdd_channel,hold_slack_ns,0.003506
+bdd_channel,hold_slack_ns,0.004851
 bdd_channel,max_delays_ns,13.443
 bdd_channel,period_ns,0.943
-bdd_channel,power_mw,19.2893
-bdd_channel,setup_slack_ns,0.043518
+bdd_channel,power_mw,19.376
+bdd_channel,setup_slack_ns,0.055449
 bdd_channel,synth_cells,48062
 bdd_channel,timed_endpoints,27960
-bdd_channel,wire_length_um,206938
+bdd_channel,wire_length_um,208318
 bdd_top,bench_pattern_cycles,28342
 bdd_top,cell_area_um2,3516.87
 bdd_top,core_area_um2,134491
