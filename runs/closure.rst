@@ -328,3 +328,46 @@ channel from the same files and gave the same ECO report line for line.
 
 .. image:: pictures/channel_run14_final.png
    :width: 360
+
+The top's channel reset bounds
+------------------------------
+
+Each channel synchronizes its ``core_rst_n`` pin into ``rx_clk``, so the
+top's copy registers of the core reset reach an ``rx_clk`` check in every
+channel view. The bounds on that crossing went through three forms, each
+judged with ``signoff run --only exceptions,slack`` on top-15's layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Exceptions check
+     - Slack
+   * - ``-from core_clk -through u_channelN/core_rst_n -to rx_clkN``
+     - fails, matches no path
+     - passes the crossing
+   * - no bound (flow and flat timing only)
+     - passes
+     - ``g_channel_reset[3].copy_q`` to ``u_channel3/core_rst_n`` at -894 ps
+   * - ``-from core_clk -through`` the copy register's output
+     - fails, matches no path
+     - passes the crossing
+   * - ``-from`` the copy register's clock pin ``-to rx_clkN``
+     - passes (3 of 3)
+     - passes the crossing
+
+The cell form (``-from`` the copy register) also passed both, but a release
+build from a clean clone at commit 180bc0f then stopped in the top's
+floorplan:
+
+::
+
+   [ERROR STA-0562] get_clocks -to is not a known keyword or flag.
+   Error: 2_1_floorplan.sdc, 462 STA-0562
+
+The scan swap destroys and recreates every flop, the bound's object died
+with it, and the floorplan stage's ``write_sdc`` wrote an empty ``-from``.
+``flow/bdd_top/post_floorplan.tcl`` now removes every exception that starts
+at a flop's clock pin ahead of the swap, and ``flow/reload_sdc.tcl`` reads
+the constraints again after it. The release build was stopped there, and
+the release is not made in this round.
