@@ -334,7 +334,7 @@ The top's channel reset bounds
 
 Each channel synchronizes its ``core_rst_n`` pin into ``rx_clk``, so the
 top's copy registers of the core reset reach an ``rx_clk`` check in every
-channel view. The bounds on that crossing went through three forms, each
+channel view. The bounds on that crossing went through the forms below, each
 judged with ``signoff run --only exceptions,slack`` on top-15's layout:
 
 .. list-table::
