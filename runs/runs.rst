@@ -240,3 +240,14 @@ that the stage does not produce.
      - 0
      - 3,517 (sign-off)
      - `closure <closure.rst>`_
+   * - channel-14
+     - channel
+     - 6748db6, read-data clock branch
+     - GDS, ECO (1 slew pin, 1 hold endpoint), sign-off PASS
+     - +55.4 (sign-off)
+     - 0.00
+     - +4.9 (sign-off, FF)
+     - 0
+     - 0
+     - 7,003 (sign-off)
+     - `closure <closure.rst>`_
