@@ -51,9 +51,14 @@ FORCE:
 # Finishing copies what sign-off and the top read to DIR/results. The routed
 # SDC is kept beside the routed database, since finishing reads it with
 # whichever database it starts from.
-# FINAL_FROM = route finishes from the routed database and leaves the ECO
-# stage out.
-FINAL_FROM ?= eco
+# LEVEL_FINAL_FROM = route finishes a level from its routed database and
+# leaves the ECO stage out; FINAL_FROM sets both levels. The top finishes
+# from its routed database: on top-16 the ECO's detailed route stopped
+# with DRT-1231 (no access point for u_reduce/pair_low[11]'s SI pin, a
+# flop that no repair touched) in every form tried, down to a repair of
+# slew and one hold endpoint alone.
+bdd_channel_FINAL_FROM ?= $(or $(FINAL_FROM),eco)
+bdd_top_FINAL_FROM ?= $(or $(FINAL_FROM),route)
 
 define backend
 $(2)/cts.key: $(2)/place.odb FORCE
@@ -81,11 +86,11 @@ $(2)/route.odb: $(2)/route.key
 
 $(call eco,$(1),$(2),$(3))
 
-$(2)/final.key: $(2)/$(FINAL_FROM).odb FORCE
-	@flow/stage_key $$@ $(3) DESIGN,ROUTING,FINISHING $(2)/$(FINAL_FROM).odb
+$(2)/final.key: $(2)/$($(1)_FINAL_FROM).odb FORCE
+	@flow/stage_key $$@ $(3) DESIGN,ROUTING,FINISHING $(2)/$($(1)_FINAL_FROM).odb
 
 $(2)/final.odb: $(2)/final.key
-	cp $(2)/$(FINAL_FROM).odb $$(call orfs_results,$(1))/5_route.odb
+	cp $(2)/$($(1)_FINAL_FROM).odb $$(call orfs_results,$(1))/5_route.odb
 	cp $(2)/route.sdc $$(call orfs_results,$(1))/5_route.sdc
 	$$(call orfs,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	mkdir -p $(2)/results
