@@ -716,21 +716,25 @@ The figures below are the tree stage's own report at placement parasitics
      - SS
      - FF
    * - Channel clock pins
-     - 236.1
-     - 170.4
+     - 239.8
+     - 174.5
    * - Channel registers (pin plus the channel's own insertion)
-     - 493.3
-     - 329.6
+     - 504.8
+     - 337.5
    * - Top registers
-     - 490.6
-     - 318.8
+     - 494.3
+     - 320.4
    * - SRAM clock pins
-     - 481.5
-     - 318.0
+     - 457.6
+     - 303.2
 
-These come from the tree stage of the first top built on this tree (run
-top-14, on channel-12's views, stopped in global routing when the
-channel was rebuilt); the final figures are in the run records.
+These come from the tree stage of run top-16 (on channel-14's views). The
+SRAM H is balanced in whole buffers of about 27 ps and never later than
+``BDD_SRAM_EARLY`` (10 ps) ahead of the registers, so it came out 36.8 ps
+ahead. Registers more than 40 um from their leaf buffer get a copy of it
+beside them (four leaves on top-16), since a band leaf that reached peak
+port registers 62 um down a channel gap gave them 70 ps of clock slew at
+TT on top-15. The final figures are in the run records.
 
 Clock gates (``bdd_clock_gate``, on the kit's ICG cell) open while their
 domain is in reset, so that synchronous resets reach the registers behind

@@ -371,3 +371,104 @@ with it, and the floorplan stage's ``write_sdc`` wrote an empty ``-from``.
 at a flop's clock pin ahead of the swap, and ``flow/reload_sdc.tcl`` reads
 the constraints again after it. The release build was stopped there, and
 the release is not made in this round.
+
+Top-16: on channel-14, finished from routing
+--------------------------------------------
+
+Top-16 (commits 9f86cb6 to the flow change that finishes the top from its
+routed database; 14 threads) was built from synthesis on channel-14's
+views, with the SRAM clocks 10 ps ahead of the top's registers (30 on
+top-15), slew and capacitance repaired to 80% of their limits, the halo of
+the channels' power grid at 0.5 um and the new far-sink rule in the tree.
+The tree stage's report:
+
+::
+
+   [INFO FLW-0962] Far sinks: 4 leaves gave their far registers a copy of their buffer
+   [INFO FLW-0958] Balance at slow: 7 buffers ahead of the registers and SRAMs, 1 more ahead of the SRAMs;
+     registers 10.5 ps before the channels' registers, SRAMs 36.8 ps before the registers
+
+The SRAM H moves in whole buffers of about 27 ps and is never held less
+than ``BDD_SRAM_EARLY`` ahead, so it stands 36.8 ps ahead, not 10. Global
+routing had no overflow, and its repair left the worst endpoint at +28.2 ps
+(a bank read, placement estimate). The routed top, timed with a fresh
+extraction:
+
+::
+
+   stage  mode   corner    setup_wns    setup_tns     hold_wns     hold_tns   slew    cap fanout
+   route  func   SS              3.2          0.0         19.9          0.0      3      0      0
+   route  func   FF            175.0          0.0          2.4          0.0      0      0      0
+
+The ECO stage repaired 58 setup endpoints to its 25 ps margin with 22
+resized cells, one hold endpoint and the slew pins, and then stopped in
+detailed routing:
+
+::
+
+   [ERROR DRT-1231] Pin u_reduce/pair_low\[11\]$_DFF_P_/SI does not have access point
+   Error: eco.tcl, 278 DRT-1231
+
+The flop is not among the repaired cells. The same error came back with
+the nets of every cell within 1 um of a repaired cell routed again (517
+nets), with the repaired cells padded by two sites, and with a repair of
+slew and one hold endpoint alone (setup margin 0, 29 cells). The top is
+now finished from its routed database (``bdd_top_FINAL_FROM = route`` in
+``flow/flow.mk``) until the cause is found; the channel keeps its ECO.
+
+Sign-off of top-16 (``signoff run signoff/bdd_top.toml -j 6``, without
+``--record``, so ``runs/signoff.csv`` still holds top-15's top figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top-15
+     - Top-16
+   * - setup at SS (views)
+     - -34.5 ps
+     - +3.2 ps
+   * - hold at FF
+     - -0.9 ps
+     - +2.4 ps
+   * - slew pins over the limit at SS
+     - 14 (worst 391.8 ps)
+     - 3 (worst 344 ps)
+   * - clock slew at TT
+     - one pin at 70.1 ps
+     - passes
+   * - static IR drop, VSS
+     - 4.31%
+     - passes
+   * - exceptions
+     - fails (bounds matched no path)
+     - passes
+
+Our own checks on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing, func, SS
+     - setup -23.4 ps (bank 3 to channel 0 read), requests -18.8 ps; hold +7.1 ps
+   * - flat timing, func, FF
+     - setup +190.3 ps, hold +2.4 ps
+   * - flat timing, shift
+     - passes (setup +2,468.7 ps, hold +7.1 ps at SS)
+   * - clock report
+     - 26 passed; ``core_clk`` 550.5 / 375.3 ps insertion, block skew 93.8 / 74.2 ps (SS / FF)
+   * - lane skew
+     - 9 passed; worst lane edge -74.2 ps at SS, -50.5 ps at FF
+   * - view compare
+     - fails; views better than flat timing on all 40 worst boundary setup paths (up to 32.4 ps), 5 of 40 hold pairs at FF differ by more than 10 ps
+
+The bank read gained 36 ps in flat timing against top-15 (-59.5 to -23.4 ps)
+and the requests lost 8 ps (-10.5 to -18.8 ps). The SRAM clocks lead the
+top's registers by 36.8 ps at the tree stage, which favours the reads; one
+buffer less in the SRAM H would move about 27 ps from the reads to the
+requests, and the two together still lack about 40 ps in flat timing.
+
+.. image:: pictures/top_run16_final.png
+   :width: 480

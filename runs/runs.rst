@@ -251,3 +251,14 @@ that the stage does not produce.
      - 0
      - 7,003 (sign-off)
      - `closure <closure.rst>`_
+   * - top-16
+     - top
+     - 9f86cb6 and the finish from routing, channel-14's views, 14 threads
+     - GDS from the routed database (ECO stopped, DRT-1231), sign-off
+     - +3.2 (sign-off); flat -23.4
+     - 0.00
+     - +2.4 (sign-off, FF)
+     - 0
+     - 0
+     - see record
+     - `closure <closure.rst>`_

@@ -11,65 +11,67 @@ refinement of each peak to a quarter pixel, the APB registers and the 64-bit
 peak record port. The block is built in ASAP7 with OpenROAD-flow-scripts and
 our own Tcl hooks.
 
-![Top layout with the channel row, the crossbar band and the SRAM row (run top-15)](runs/pictures/top_run15_final.png)
+![Top layout with the channel row, the crossbar band and the SRAM row (run top-16)](runs/pictures/top_run16_final.png)
 
 The design is **not signed off**. The channel signs off (SIGNOFF PASS, run
-channel-13). The top (run top-15, on channel-13) is routed to GDS and meets
-its clock-tree targets, but its sign-off fails on a 34.5 ps setup miss on
-six bank reads, one 0.9 ps hold miss, slew on 14 pins and one clock pin, a
-VSS drop of 4.3%. Its five `core_rst_n` bounds per mode matched no path at
-sign-off; they now apply only in the flow and in flat timing, where the path
-exists. The RTL
-was frozen at commit d374837; the two changes since are listed in the plan
-("RTL freeze"). Release 1.0 has not been made: it needs a `make signoff` from
-a clean clone after the top signs off.
+channel-14). The top (run top-16, on channel-14's views) meets setup and
+hold at sign-off (+3.2 ps at SS, +2.4 ps at FF), its clock trees, its IR
+drop and its routing checks, but three placement buffers stay over the slew
+limit, 25 of 30 mutants are caught against a bar of 26, and flat timing of
+the whole block misses setup at SS by 23.4 ps on the bank read and 18.8 ps
+on the requests. The ECO stage, which was to repair these, cannot route on
+the top (DRT-1231 on a pin that no repair touches), so the top is finished
+from its routed database. The RTL was frozen at commit d374837; the two
+changes since are listed in the plan ("RTL freeze"). Release 1.0 has not
+been made: a release build from a clean clone stopped at the top's
+floorplan on a constraint that the flow's `write_sdc` could not write
+back, which is fixed (`runs/closure.rst`).
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cycles per pattern, sustained | at most 46,000 | 28,342 | sign-off bench figure `bench_pattern_cycles` |
-| Channel sign-off, both modes | SIGNOFF PASS | PASS, 27 checks; setup +43.5 ps, hold +3.5 ps | channel-13, `signoff run --record` |
-| Channel outline (goal) | at most 11,964 um2 | 11,963 um2 (99.792 x 119.88 um) | channel-13 |
-| Top setup and hold (channels by their views) | slack at least 0 | setup -34.5 ps at SS (6 of 8,492 endpoints), hold -0.9 ps at FF (1 endpoint) | top-15, sign-off |
-| Flat timing, top with four channels, SS and FF, both modes | slack at least 0 | setup -59.5 ps at SS (bank read; requests -10.5 ps), hold -0.9 ps at FF; shift mode passes | top-15 with channel-13, `make flat-timing` |
-| `core_clk` insertion over the block | at most 595 ps | 549.9 ps at SS, 369.5 ps at FF | top-15 with channel-13, `make clock-report` |
-| `core_clk` skew over the block; inside a channel | 100 ps; 80 ps | 86.0 / 72.9 ps; 41.6 / 45.0 ps (SS / FF) | top-15, channel-13, `make clock-report` |
-| `rx_clk` insertion | at most 350 ps | 312.5 ps at SS from the top's pins | top-15 with channel-13, `make clock-report` |
-| Lane data against its `rx_clk` at the capture flop | within 100 ps, SS and FF | worst of 40 lane edges -71.9 ps at SS, -44.4 ps at FF | top-15 with channel-13, `make lane-skew`, `doc/lane_skew.rst` |
-| Clock slew at register pins | at most 60 ps at TT | 70.1 ps on one of 2,752 top pins | top-15, sign-off |
-| Static IR drop | at most 2% | top VSS 4.31% (open); channel passes | top-15, channel-13, sign-off |
-| Channel utilization at RTL freeze | 58% | 56.2% placed | channel-13, `make utilization` |
-| SLVT share at each level | at most 28% | channel 0.0%, top 10.7% of cells | channel-13, top-15 |
-| Top global route overflow (R9) | none | 0 on every layer | top-15 |
-| DRC, LVS, routing | clean | clean at both levels | channel-13, top-15, sign-off |
-| Reset X-check, scan shift | every output known; every chain shifts | 32 of 32; 6 top and 3 channel chains pass | top-15 with channel-13 |
-| Gate-level simulation | every run, every start | passes at both levels | channel-13, top-15, sign-off |
-| Coverage on RTL | 90% lines and branches | passes (sign-off coverage) | top-15 sign-off |
-| Mutants | 26 of 30, 14 of 20 control | top 25 of 30 (open), control passes; channel passes | top-15, channel-13 |
+| Channel sign-off, both modes | SIGNOFF PASS | PASS, 27 checks; setup +55.4 ps, hold +4.9 ps | channel-14, `signoff run --record` |
+| Channel outline (goal) | at most 11,964 um2 | 11,963 um2 (99.792 x 119.88 um) | channel-14 |
+| Top setup and hold (channels by their views) | slack at least 0 | setup +3.2 ps at SS, hold +2.4 ps at FF | top-16, sign-off |
+| Flat timing, top with four channels, SS and FF, both modes | slack at least 0 | setup -23.4 ps at SS (bank read; requests -18.8 ps), hold +7.1 ps at SS and +2.4 ps at FF; shift mode passes | top-16 with channel-14, `make flat-timing` |
+| `core_clk` insertion over the block | at most 595 ps | 550.5 ps at SS, 375.3 ps at FF | top-16 with channel-14, `make clock-report` |
+| `core_clk` skew over the block; inside a channel | 100 ps; 80 ps | 93.8 / 74.2 ps; 40.9 / 46.0 ps (SS / FF) | top-16, channel-14, `make clock-report` |
+| `rx_clk` insertion | at most 350 ps | 313.0 ps at SS from the top's pins | top-16 with channel-14, `make clock-report` |
+| Lane data against its `rx_clk` at the capture flop | within 100 ps, SS and FF | worst of 40 lane edges -74.2 ps at SS, -50.5 ps at FF | top-16 with channel-14, `make lane-skew`, `doc/lane_skew.rst` |
+| Clock slew at register pins | at most 60 ps at TT | passes (sign-off clocks) | top-16, sign-off |
+| Slew at SS | at most 320 ps | 3 pins over, worst 344 ps | top-16, sign-off |
+| Static IR drop | at most 2% | passes at both levels (sign-off ir) | top-16, channel-14, sign-off |
+| SLVT share at each level | at most 28% | @@SLVT@@ | channel-14, top-16 |
+| Top global route overflow (R9) | none | 0 on every layer | top-16 |
+| DRC, LVS, routing | clean | @@DRC@@ | channel-14, top-16, sign-off |
+| Reset X-check, scan shift | every output known; every chain shifts | @@XCHECK@@ | top-16 with channel-14 |
+| Gate-level simulation | every run, every start | passes at both levels | channel-14, top-16, sign-off |
+| Coverage on RTL | 90% lines and branches | passes (sign-off coverage) | top-16 sign-off |
+| Channel utilization at RTL freeze | 58% | @@UTIL@@ | channel-14, `make utilization` |
+| Mutants | 26 of 30, 14 of 20 control | top 25 of 30 (open), control passes; channel passes | top-16, channel-14 |
 
 ## Open items
 
 Every open item stands in `signoff/pending` with its figure and cause. In
 short:
 
-- Bank read: the channel's read-data port registers are clocked about 47 ps
-  after its mean arrival at FF, so the specification's hold budget of 0
-  costs about four hold buffers a bit (about 100 ps at SS). Clocking those
-  registers at the mean is the next change to the channel.
-- The ECO stage crashed OpenROAD twice in its setup repair on top-15
-  (buffer removal, then rebuffering); a run limited to sizing and threshold
-  voltage swaps had not finished when these figures were taken, so top-15
-  was finished from its routed database.
-- The top's VSS drop (4.31% beside channel 1's north edge) is not yet
-  explained.
-- The channel views read the worst setup paths across the boundary 21 to
-  49 ps better than flat timing (`make view-compare` on top-15), and the
-  hand-off check found the top model's output arcs early on top-13; the
-  hand-off views were not written from top-15.
+- Flat timing misses by 23.4 ps (bank read, bank 3 to channel 0) and
+  18.8 ps (requests, channel 0 to bank 0) at SS. The channel views read
+  the worst 40 setup paths across the boundary up to 32 ps better than flat
+  timing (`make view-compare`), since `write_timing_model` carries no
+  derate into their check arcs, so the top's repairs stop short.
+- The ECO stage stops on the top in its detailed route with DRT-1231 (no
+  access point for an untouched flop's scan pin). It stopped so with 46
+  repaired cells, with the nets of the cells beside them routed again, with
+  the repaired cells padded, and with a repair of slew and one hold
+  endpoint alone. Three placement buffers therefore stay over the slew
+  limit (worst 344 ps against 320).
 - 25 of 30 mutants are caught at the top; the five survivors show only at
   inputs or clock rates outside the specification (plan, "Mutants that stay
   open").
+- Release 1.0 is not made.
 
 The run records are in `runs/` (`runs/runs.rst` is the table, and
 `runs/signoff.csv` holds the sign-off command's recorded figures).
