@@ -83,14 +83,15 @@ First review
        up to 80 ps early within the block skew.
      - flat placed timing (``make flat-timing-placed``, run top-11): bank
        read -29.7 ps, requests -0.7 ps at SS with ideal clocks. The top's
-       designed tree holds the SRAMs 30 ps ahead of its registers and the
-       registers at the channels' registers; routed flat timing of top-15
-       with channel-13 reads the bank read at -59.5 ps and the requests at
-       -10.5 ps, after the channel's read-data hold buffers (the
-       specification's hold budget of 0) took about 100 ps at SS. No
-       request register was added. The next steps are the channel's port
-       registers clocked at its mean arrival, which removes those buffers,
-       and an ECO that completes on the routed top (open)
+       designed tree holds the SRAMs ahead of its registers and the
+       registers at the channels' registers. The channel's read-data port
+       registers moved to a clock branch of their own (channel-14), which
+       took their hold buffers from about four a bit to one. Routed flat
+       timing of top-16 with channel-14 reads the bank read at -23.4 ps
+       and the requests at -18.8 ps at SS (top-15: -59.5 and -10.5 ps),
+       while sign-off through the channel views passes at +3.2 ps. No
+       request register was added. The ECO that was to repair the rest
+       does not yet route on the top (open)
    * - R9
      - A 42 um crossbar band carries about 1,350 wires across a vertical cut
        against 1,148 tracks after derate.
