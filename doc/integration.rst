@@ -7,9 +7,10 @@ of ``bdd_channel`` and 16 ``fakeram_256x128`` macros. These notes are for
 the chip team that places it.
 
 The block is not signed off. Each figure below names the run that made it:
-the clock insertion comes from the routed layouts of run top-15 and
-channel-13, and the other figures still from run top-13 and channel-11,
-whose outline, pins and chains are the same.
+the clock insertion comes from the routed layouts of run top-16 and
+channel-14, the suggested arrivals from top-15 and channel-13, and the
+other figures still from run top-13 and channel-11, whose outline, pins and
+chains are the same.
 
 Outline and pins
 ----------------
@@ -109,8 +110,8 @@ on cells and nets, early and late, and 10% on the SRAMs, whose timing view
 is typical only.
 
 Insertion from the block's pin to the register clock pins, SRAM clock pins
-and the channels' registers included (top-15 with channel-13, extracted, no
-derate):
+and the channels' registers included (top-16 with channel-14, extracted, no
+derate, ``make clock-report``):
 
 .. list-table::
    :header-rows: 1
@@ -120,19 +121,19 @@ derate):
      - FF min, mean, max (ps)
      - Limit
    * - ``core_clk``
-     - 463.9, 494.4, 549.9
-     - 296.6, 328.4, 369.5
+     - 456.7, 515.1, 550.5
+     - 301.2, 344.4, 375.3
      - 595 ps, skew 100 ps
    * - ``pclk``
-     - 167.1, 172.6, 178.2
-     - 105.4, 110.9, 116.5
+     - 165.7, 173.7, 179.6
+     - 102.6, 111.4, 117.4
      -
    * - ``rx_clk0`` to ``rx_clk3``
      - lane table, below
      - lane table, below
      - 350 ps
 
-The ``core_clk`` figures meet their limits (86.0 ps of skew at SS, 72.9 ps
+The ``core_clk`` figures meet their limits (93.8 ps of skew at SS, 74.2 ps
 at FF). For balancing the chip's clock we suggest the mean register arrival that the port budgets
 count from: 486.8 ps at SS, 379.4 ps at TT and 319.0 ps at FF for
 ``core_clk``, and 168.9, 129.4 and 108.6 ps for ``pclk`` (top-15, sign-off

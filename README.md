@@ -45,7 +45,7 @@ back, which is fixed (`runs/closure.rst`).
 | Static IR drop | at most 2% | passes at both levels (sign-off ir) | top-16, channel-14, sign-off |
 | SLVT share at each level | at most 28% | channel 0.3%, top 5.8% of cells (final layouts) | channel-14, top-16 |
 | Top global route overflow (R9) | none | 0 on every layer | top-16 |
-| DRC, LVS, routing | clean | @@DRC@@ | channel-14, top-16, sign-off |
+| DRC, LVS, routing | clean | clean at both levels | channel-14, top-16, sign-off |
 | Reset X-check, scan shift | every output known; every chain shifts | 32 of 32; all 15 chains of the block and the channel's 3 shift | top-16 with channel-14 |
 | Gate-level simulation | every run, every start | passes at both levels | channel-14, top-16, sign-off |
 | Coverage on RTL | 90% lines and branches | passes (sign-off coverage) | top-16 sign-off |
