@@ -412,7 +412,10 @@ detailed routing:
 The flop is not among the repaired cells. The same error came back with
 the nets of every cell within 1 um of a repaired cell routed again (517
 nets), with the repaired cells padded by two sites, and with a repair of
-slew and one hold endpoint alone (setup margin 0, 29 cells). The top is
+slew and one hold endpoint alone (setup margin 0, 29 cells). A trial that
+caught the error, removed the 39 wires of the flop's and its neighbours'
+nets and routed again got past DRT-1231, but the router then stalled at
+556 violations through its 64th iteration, so it was not kept. The top is
 now finished from its routed database (``bdd_top_FINAL_FROM = route`` in
 ``flow/flow.mk``) until the cause is found; the channel keeps its ECO.
 
