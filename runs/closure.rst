@@ -419,8 +419,14 @@ nets and routed again got past DRT-1231, but the router then stalled at
 now finished from its routed database (``bdd_top_FINAL_FROM = route`` in
 ``flow/flow.mk``) until the cause is found; the channel keeps its ECO.
 
-Sign-off of top-16 (``signoff run signoff/bdd_top.toml -j 6``, without
-``--record``, so ``runs/signoff.csv`` still holds top-15's top figures):
+Sign-off of top-16 (``signoff run signoff/bdd_top.toml -j 8 --record``,
+after the pending rows of slack, clocks and IR were removed):
+
+::
+
+   SIGNOFF OPEN bdd_top (not signed off): 27 passed; open: mutants, electrical;
+     not applicable: frozen, antenna, rebuilt, faults, record
+
 
 .. list-table::
    :header-rows: 1

@@ -14,7 +14,8 @@ our own Tcl hooks.
 ![Top layout with the channel row, the crossbar band and the SRAM row (run top-16)](runs/pictures/top_run16_final.png)
 
 The design is **not signed off**. The channel signs off (SIGNOFF PASS, run
-channel-14). The top (run top-16, on channel-14's views) meets setup and
+channel-14). The top reads SIGNOFF OPEN (27 checks pass; open: mutants,
+electrical). The top (run top-16, on channel-14's views) meets setup and
 hold at sign-off (+3.2 ps at SS, +2.4 ps at FF), its clock trees, its IR
 drop and its routing checks, but three placement buffers stay over the slew
 limit, 25 of 30 mutants are caught against a bar of 26, and flat timing of
