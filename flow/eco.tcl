@@ -271,6 +271,28 @@ if {$touched} {
     : {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}}]
   global_route {*}$grt_args -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+  # With BDD_ECO_REROUTE_ALL = 1, every signal net loses its wire and the
+  # detailed router routes the whole block again from the guides, which the
+  # routed database keeps and the global router has just given the changed
+  # nets. Routed incrementally, the top stopped with DRT-1231 (no access
+  # point for the SI pin of u_reduce/pair_low[11], a flop that no repair
+  # touched) in every form tried, and a retry that removed the wires beside
+  # that pin stalled at 556 violations.
+  if {[env_var_equals BDD_ECO_REROUTE_ALL 1]} {
+    set unrouted 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unrouted
+      }
+    }
+    utl::info FLW 973 "ECO: $unrouted routed nets lose their wires and are routed again"
+  }
+
   detailed_route {*}$route_args
   set violations [drt::detailed_route_num_drvs]
 } else {

@@ -52,13 +52,9 @@ FORCE:
 # SDC is kept beside the routed database, since finishing reads it with
 # whichever database it starts from.
 # LEVEL_FINAL_FROM = route finishes a level from its routed database and
-# leaves the ECO stage out; FINAL_FROM sets both levels. The top finishes
-# from its routed database: on top-16 the ECO's detailed route stopped
-# with DRT-1231 (no access point for u_reduce/pair_low[11]'s SI pin, a
-# flop that no repair touched) in every form tried, down to a repair of
-# slew and one hold endpoint alone.
+# leaves the ECO stage out; FINAL_FROM sets both levels.
 bdd_channel_FINAL_FROM ?= $(or $(FINAL_FROM),eco)
-bdd_top_FINAL_FROM ?= $(or $(FINAL_FROM),route)
+bdd_top_FINAL_FROM ?= $(or $(FINAL_FROM),eco)
 
 define backend
 $(2)/cts.key: $(2)/place.odb FORCE

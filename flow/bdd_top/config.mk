@@ -82,6 +82,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # their check arcs carry no derate. It therefore keeps 25 ps of setup
 # margin here, where the channel's own ECO keeps 5.
 export BDD_ECO_SETUP_MARGIN = 25
+# Its detailed route starts from no signal wires (flow/eco.tcl): routed
+# incrementally, it stopped with DRT-1231 on top-16.
+export BDD_ECO_REROUTE_ALL = 1
 export SKIP_REPORT_METRICS = 1
 
 # FINISHING
