@@ -173,7 +173,22 @@ set ::env(HOLD_SLACK_MARGIN) [expr {[info exists ::env(BDD_ECO_HOLD_MARGIN)] ? $
 set ::env(SKIP_BUFFER_REMOVAL) 1
 set ::env(SETUP_MOVE_SEQUENCE) "sizeup,swap,vt_swap"
 repair_design_helper
-repair_timing_helper -setup
+# A net that a repair touches is estimated from placement from then on,
+# which reads a long routed net short: on top-16 the repair read +25.3 ps
+# and the routed result -6.6 ps. With BDD_ECO_SETUP_ROUNDS above one, the
+# extraction is read again over every net that it holds and setup repaired
+# again, so that each round starts from routed parasitics wherever the
+# routing still stands.
+set setup_rounds [expr {[info exists ::env(BDD_ECO_SETUP_ROUNDS)] ? $::env(BDD_ECO_SETUP_ROUNDS) : 1}]
+for {set round 1} {$round <= $setup_rounds} {incr round} {
+  if {$round > 1} {
+    foreach corner [dict keys $corner_names] {
+      read_spef -corner $corner $spef
+    }
+    utl::info FLW 979 "ECO setup round $round: worst slack at SS [format %.1f [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e12}]] ps with the extraction read again"
+  }
+  repair_timing_helper -setup
+}
 repair_timing_helper -hold
 
 # LEGALIZE

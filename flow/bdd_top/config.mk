@@ -77,14 +77,18 @@ export BDD_SRAM_EARLY         = 10
 
 # ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
-# The ECO times the top through the channel views, which read paths across
-# a channel's edge 21 to 49 ps better than flat timing (top-15), since
-# their check arcs carry no derate. It therefore keeps 25 ps of setup
-# margin here, where the channel's own ECO keeps 5.
-export BDD_ECO_SETUP_MARGIN = 25
+# The ECO times the top through the channel views, which read the paths
+# across a channel's edge 21.6 to 32.4 ps better than flat timing at SS
+# (top-16): write_timing_model characterizes the arcs at no input slew,
+# and the top brings 100 to 140 ps to the channel's clock pins. It
+# therefore keeps 35 ps of setup margin here, where the channel's own ECO
+# keeps 5.
+export BDD_ECO_SETUP_MARGIN = 35
 # Its detailed route starts from no signal wires (flow/eco.tcl): routed
-# incrementally, it stopped with DRT-1231 on top-16.
+# incrementally, it stopped with DRT-1231 on top-16. Its setup repair runs
+# three rounds, each from the extraction read again (flow/eco.tcl).
 export BDD_ECO_REROUTE_ALL = 1
+export BDD_ECO_SETUP_ROUNDS = 3
 export SKIP_REPORT_METRICS = 1
 
 # FINISHING
