@@ -224,3 +224,50 @@ clock pins in the mean arrival (0.5 ps apart from the sign-off's mean).
 Paths that start inside a channel are matched by their channel pin alone,
 since OpenSTA returned no path for a ``-from`` of the launching clock after
 a few queries in one session.
+
+Top-16 with channel-14: the slew at the channel pins
+----------------------------------------------------
+
+``make view-compare`` on top-16 with channel-14 (the views of
+``make layouts``) fails setup at SS on 40 of 40 pairs and hold at FF on 5
+of 40; hold at SS passes. Difference is flat minus view, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Views as built (no input slew)
+     - Views at 120 ps clock slew (trial, not adopted)
+   * - setup, SS
+     - -32.4 to -21.6 (40 of 40 over 10 ps)
+     - -11.2 to +3.0 (2 of 40)
+   * - hold, SS
+     - -8.9 to -0.5 (0 of 40)
+     - -31.1 to -22.7 (40 of 40)
+   * - hold, FF
+     - -21.0 to -0.9 (5 of 40)
+     - -37.4 to -12.7 (40 of 40)
+
+The request ``u_channel0/mem_wr_en`` into bank 2 shows the setup part. Both
+analyses agree up to the channel's clock pin (236 ps). Flat timing then
+needs 439.1 ps to the output pin, 298.3 ps of it the channel's tree; the
+view needs 30.2 ps of wire and a 387.2 ps arc, 21.6 ps less. A probe of the
+same layout (slew at every load inside a channel of a net at one of its
+input pins, SS) read 104 to 139 ps on ``core_clk`` (FF: 99 to 137 ps), 95
+to 125 ps on ``rx_clk`` and up to 259 ps on ``mem_rd_data``, where the
+views assume none: ``write_timing_model`` writes each arc at the session's
+input slew, and its tables have no input-slew index.
+
+The trial wrote the channel views again with ``set_input_transition`` of
+120 ps on both clock pins and 150 ps (SS) or 120 ps (FF) on the other
+inputs. The clock tree path arcs grew by 23 ps, the request pairs came
+within 3 ps and the bank read within 11.2 ps, but every hold pair went 23
+to 37 ps optimistic, since the same arcs serve the early paths. One slew
+cannot serve both, so the views stay as built, and the top's ECO keeps a
+setup margin of 35 ps against the measured 32.4 ps (``flow/bdd_top/config.mk``).
+
+The fix at the cause is still the one listed above and is not done: a
+buffer of the top's tree beside each channel clock pin, so that the pin
+sees a register pin's slew and the views' ideal slew holds. The run was
+made with the views in ``/var/cache`` (not kept); the tables above are
+copied from its ``func_slow.txt`` and ``func_fast.txt``.
