@@ -351,6 +351,14 @@ The corners are the kit's SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT
   from the functional constraints without a driving cell, because the model
   would otherwise count the driving cell into every arc. The models carry
   no OCV derate, which the chip's timing adds.
+- Each arc is characterized at an ideal slew on the input pin, and the
+  models' tables have no input-slew index. A slew at a pin makes the paths
+  behind it later than the model says. Inside the block the channel views
+  read setup across a channel's edge 21.6 to 32.4 ps better than flat
+  timing at SS (top-16), with 100 to 140 ps of slew at the channel clock
+  pins (``runs/views-against-flat.rst``), so the chip should bring
+  ``core_clk`` to the block's pin with a register pin's slew, or allow
+  that much.
 - The kit has one set of extraction rules, so the three SPEF files of a
   level hold the same extraction. Each is written in its corner's session
   from the routed layout with the kit's rules.
