@@ -89,9 +89,11 @@ First review
        took their hold buffers from about four a bit to one. Routed flat
        timing of top-16 with channel-14 reads the bank read at -23.4 ps
        and the requests at -18.8 ps at SS (top-15: -59.5 and -10.5 ps),
-       while sign-off through the channel views passes at +3.2 ps. No
-       request register was added. The ECO that was to repair the rest
-       does not yet route on the top (open)
+       while sign-off through the channel views passes at +3.2 ps. The
+       top's ECO (three rounds of setup repair at 35 ps margin, then a
+       full detailed route) took them to +2.4 ps and -2.8 ps on top-17;
+       one request endpoint still misses in flat timing (open). No
+       request register was added
    * - R9
      - A 42 um crossbar band carries about 1,350 wires across a vertical cut
        against 1,148 tracks after derate.

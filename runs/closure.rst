@@ -481,3 +481,72 @@ requests, and the two together still lack about 40 ps in flat timing.
 
 .. image:: pictures/top_run16_final.png
    :width: 480
+
+Top-17: the ECO on top-16's routed database
+-------------------------------------------
+
+Top-17 is top-16's routed database (the same synthesis, placement, tree and
+routing; the release build reproduced its detailed route pass for pass) put
+through the ECO stage as changed at commits 4f763d2 and e8372fc, on
+6 threads, and finished from the ECO's database:
+
+- The detailed route starts from no signal wires (``BDD_ECO_REROUTE_ALL``).
+  Every net is routed again from the guides that the routed database keeps,
+  so the pin access of the whole block is worked out afresh. A first trial
+  with this alone routed clean in 38 minutes on 8 threads, past the
+  DRT-1231 of top-16, but its setup came out at -6.6 ps at SS on a request
+  into bank 2, where the repair had read +25.3 ps.
+- The cause was the repair's parasitics: a net that a repair touches is
+  estimated from placement from then on. On the request, an AO22 sized up
+  on a 69 fF net of a BUFx10 read 138.9 ps once routed. The setup repair now
+  runs three rounds (``BDD_ECO_SETUP_ROUNDS``), each after reading the
+  extraction again over every net that it holds, at a margin of 35 ps
+  against the 32.4 ps by which the views read the bank read better than flat
+  timing (``views-against-flat.rst``).
+
+The ECO's own lines:
+
+::
+
+   [INFO RSZ-0034] Found 36 slew violations.
+   [INFO RSZ-0038] Inserted 20 buffers in 28 nets.
+   [INFO RSZ-0051] Resized 67 instances: 55 up, 0 up match, 0 down, 12 VT
+   [INFO FLW-0979] ECO setup round 2: worst slack at SS -2.6 ps with the extraction read again
+   [INFO RSZ-0051] Resized 31 instances: 25 up, 0 up match, 0 down, 6 VT
+   [INFO FLW-0979] ECO setup round 3: worst slack at SS 9.9 ps with the extraction read again
+   [INFO RSZ-0051] Resized 71 instances: 14 up, 0 up match, 0 down, 57 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   [INFO FLW-0971] ECO cells: 93 added, moved or of a new footprint, 0 removed
+   [INFO FLW-0973] ECO: 27718 routed nets lose their wires and are routed again
+   [INFO FLW-0974] ECO routing violations: 0
+
+Reading the extraction again gives 480 STA-1651 warnings, one for each SPEF
+pin that a repair moved to another net (the buffered and pin-swapped nets),
+whose parasitics are then partial until the next estimate; the after rows
+come from a fresh extraction. The ECO report, before and after (48 minutes
+of detailed routing on 6 threads):
+
+::
+
+   stage  mode   corner    setup_wns    setup_tns     hold_wns     hold_tns   slew    cap fanout
+   route  func   SS              3.2          0.0         19.9          0.0      3      0      0
+   route  func   FF            175.0          0.0          2.4          0.0      0      0      0
+   eco    func   SS             16.5          0.0         19.0          0.0      0      0      0
+   eco    func   FF            177.9          0.0          3.2          0.0      0      0      0
+   eco    shift  SS           2501.8          0.0         24.8          0.0      0      0      0
+   eco    shift  FF           2528.0          0.0          3.2          0.0      0      0      0
+
+Flat timing of top-17 with channel-14 (``make flat-timing``): 38 passed, 2
+failed.
+
+::
+
+   FAIL func slow setup WNS -2.8 ps, TNS -2.8 ps
+   PASS func slow setup through mem_rd_data, worst slack 2.4 ps from u_bank3/u_sram0/u_ram/rd_out[61] to u_channel0/u_ctrl/data_q[61]$_DFFE_PN_/D
+   FAIL func slow setup through requests, worst slack -2.8 ps from u_channel2/u_ctrl/port_bank_q[1]$_DFF_P_/QN to u_bank1/u_sram0/u_ram/wd_in[102]
+   PASS func slow hold WNS 7.1 ps, TNS 0.0 ps
+   PASS func fast hold WNS 2.6 ps, TNS 0.0 ps
+
+The bank read went from -23.4 to +2.4 ps and the requests from -18.8 to
+-2.8 ps; one endpoint misses.
