@@ -550,3 +550,20 @@ failed.
 
 The bank read went from -23.4 to +2.4 ps and the requests from -18.8 to
 -2.8 ps; one endpoint misses.
+
+Sign-off of top-17 (``signoff run signoff/bdd_top.toml -j 5``, with the
+pending rows of that time):
+
+::
+
+   FAIL  electrical   13 of 14 items passed, 274 s
+           fail pending/*: nothing fails under the pending row bdd_top:electrical: remove the row
+   OPEN  mutants      1 of 2 items passed, 2375 s
+   SIGNOFF FAIL bdd_top (not signed off): 28 passed; failed: electrical; open: mutants;
+     not applicable: frozen, antenna, rebuilt, faults
+
+Electrical failed only on its stale pending row, which is now removed: no
+pin is over a slew, capacitance or fanout limit. Setup +16.5 ps at SS, hold
++3.2 ps at FF, static IR drop 1.47%, DRC, LVS, clocks, exceptions and
+gate-level simulation pass. The release build repeats this layout with the
+row removed (``release-1.0.rst``).

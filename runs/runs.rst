@@ -262,3 +262,14 @@ that the stage does not produce.
      - 0
      - see record
      - `closure <closure.rst>`_
+   * - top-17
+     - top
+     - e8372fc, top-16's routed database through the ECO, 6 threads
+     - ECO (three setup rounds, full detailed route), GDS, sign-off
+     - +16.5 (sign-off); flat -2.8
+     - 0.00
+     - +3.2 (sign-off, FF)
+     - 0
+     - 0
+     - 3,481 (sign-off)
+     - `closure <closure.rst>`_
