@@ -6,20 +6,22 @@ the sensor receive PHY and the host link. It contains four hardened copies
 of ``bdd_channel`` and 16 ``fakeram_256x128`` macros. These notes are for
 the chip team that places it.
 
-The block is not signed off. Each figure below names the run that made it:
-the clock insertion comes from the routed layouts of run top-16 and
-channel-14, the suggested arrivals from top-15 and channel-13, and the
-other figures still from run top-13 and channel-11, whose outline, pins and
-chains are the same.
+The block is not signed off. Release 1.0 (commit 3fb2b9b, run release-1.0:
+``make signoff`` from a clean clone) signs the channel off (SIGNOFF PASS)
+and leaves the top SIGNOFF OPEN on its mutants alone; see "Open items".
+Each figure below names the run that made it: the outline, clock
+insertion, IR drop and power come from release-1.0, the suggested arrivals
+from top-15 and channel-13, and the pin positions and chains from run top-13
+and channel-11, whose pins and chains are the same.
 
 Outline and pins
 ----------------
 
-The outline is a rectangle of 440.64 x 311.04 um (top-13). The four
-channels, 99.792 x 119.88 um each (channel-11), stand in a row along the
-south edge, 10.37 um apart, from y = 15.12 um to 135.0 um. The SRAM row
-lies along the north edge from y = 220.32 um to 304.32 um, with bank b
-above channel b, and the crossbar band fills the space between.
+The outline is a rectangle of 440.64 x 308.88 um (release-1.0). The four
+channels, 99.792 x 119.88 um each, stand in a row along the south edge,
+10.37 um apart, from y = 15.12 um to 135.0 um. The SRAM row lies along the
+north edge from y = 218.16 um to 302.16 um, with bank b above channel b,
+and the crossbar band fills the space between.
 
 Every signal pin is on M5, 0.024 um wide and 0.192 um deep, on the south or
 north edge. VDD and VSS are pins on the M9 straps, which run north to south
@@ -110,7 +112,7 @@ on cells and nets, early and late, and 10% on the SRAMs, whose timing view
 is typical only.
 
 Insertion from the block's pin to the register clock pins, SRAM clock pins
-and the channels' registers included (top-16 with channel-14, extracted, no
+and the channels' registers included (release-1.0, extracted, no
 derate, ``make clock-report``):
 
 .. list-table::
@@ -121,19 +123,19 @@ derate, ``make clock-report``):
      - FF min, mean, max (ps)
      - Limit
    * - ``core_clk``
-     - 456.7, 515.1, 550.5
-     - 301.2, 344.4, 375.3
+     - 456.2, 511.9, 550.4
+     - 300.7, 341.8, 373.0
      - 595 ps, skew 100 ps
    * - ``pclk``
-     - 165.7, 173.7, 179.6
-     - 102.6, 111.4, 117.4
+     - 165.8, 173.8, 179.5
+     - 102.6, 111.4, 117.2
      -
    * - ``rx_clk0`` to ``rx_clk3``
      - lane table, below
      - lane table, below
      - 350 ps
 
-The ``core_clk`` figures meet their limits (93.8 ps of skew at SS, 74.2 ps
+The ``core_clk`` figures meet their limits (94.2 ps of skew at SS, 72.3 ps
 at FF). For balancing the chip's clock we suggest the mean register arrival that the port budgets
 count from: 486.8 ps at SS, 379.4 ps at TT and 319.0 ps at FF for
 ``core_clk``, and 168.9, 129.4 and 108.6 ps for ``pclk`` (top-15, sign-off
@@ -258,19 +260,19 @@ since the SRAM power comes from its typical-only model:
      - Limit
      - Run
    * - top
-     - 1.29% (9.0 mV)
-     - 1.22% (8.5 mV)
+     - 1.47% (10.3 mV)
+     - 1.14% (8.0 mV)
      - 2%
-     - top-13
+     - release-1.0
    * - each channel
-     - 0.32% (2.2 mV)
-     - 0.33% (2.3 mV)
+     - 0.39% (2.7 mV)
+     - 0.29% (2.1 mV)
      - 1%
-     - channel-11
+     - release-1.0
 
 Power at the sustained workload (the testbench's back-to-back patterns, TT,
-``func``) is 199.2 mW for the whole block (top-13), of which 189.2 mW is in
-the macros: the four channels at 19.35 mW each (channel-11) and the 16
+``func``) is 198.2 mW for the whole block (release-1.0), of which 189.3 mW
+is in the macros: the four channels at 19.38 mW each and the 16
 SRAMs. This figure is an estimate for the same reason.
 
 Test
@@ -382,19 +384,22 @@ LEF, netlist, GDS and Liberty.
 Open items
 ----------
 
-- The block is not signed off. Top-13 missed setup by 103 ps at SS after its
-  clock tree, and the ``core_clk`` insertion and skew above are over their
-  limits. The closure run rebuilds both levels.
-- The top's timing models give the output arcs too early. The input arcs of
-  top-13's models match the routed design to 0.01 ps at every corner, but
-  the output arcs are up to 55.4 ps early at SS, 30.6 ps at FF and 39.3 ps
-  at TT (``pk_data[45]``), because the model leaves out the wire between
-  each output buffer and its pin. Until this is closed, the chip should time
-  the peak port and ``apb_prdata`` from the hand-off netlist and SPEF, or
-  add that margin, and ``make handoff-check`` fails on it.
+- The block is not signed off. The top's sign-off is open on mutants
+  (25 of 30 caught against 26), and flat timing of the whole block misses
+  setup at SS by 2.8 ps on one request into bank 1 (release-1.0).
+- The top's timing models give the output arcs too early. The input arcs
+  of release-1.0's models match the routed design to 0.00 ps at every
+  corner, but the output arcs are up to 12.95 ps early at SS, 11.81 ps at
+  FF and 12.23 ps at TT (``scan_out[13]``; top-13: 55.4 ps on
+  ``pk_data[45]``), because the model leaves out the wire between each
+  output buffer and its pin. Until this is closed, the chip should time
+  the outputs from the hand-off netlist and SPEF, or add that margin, and
+  ``make handoff-check`` fails on it.
 - A model gives one delay for each output arc, the latest. The earliest
   arrival at an output is up to 149.5 ps earlier at SS and 87.3 ps at FF
-  (top-13), which the chip's hold check at the peak port must allow for.
+  (top-13; release-1.0: 166.9 ps at SS and 96.3 ps at FF on
+  ``pk_data``), which the chip's hold check at the peak port must allow
+  for.
 - The asynchronous inputs (``core_rst_n``, ``presetn``, ``rx_rst_n*``)
   appear in the models as setup arcs to their clocks. Inside the block they
   are bounded with ``set_max_delay`` instead, and the chip should treat them

@@ -273,3 +273,14 @@ that the stage does not produce.
      - 0
      - 3,481 (sign-off)
      - `closure <closure.rst>`_
+   * - release-1.0
+     - both
+     - e8372fc (flow), sign-off at 3fb2b9b; clean clone, empty build, ``make signoff THREADS=8``
+     - both levels from RTL to GDS, ECO, sign-off, own checks
+     - +16.5 top, +55.4 channel (sign-off); flat -2.8
+     - 0.00
+     - +3.2 top, +4.9 channel (sign-off, FF)
+     - 0
+     - 0
+     - 3,481 top (sign-off)
+     - `release-1.0 <release-1.0.rst>`_

@@ -11,71 +11,78 @@ refinement of each peak to a quarter pixel, the APB registers and the 64-bit
 peak record port. The block is built in ASAP7 with OpenROAD-flow-scripts and
 our own Tcl hooks.
 
-![Top layout with the channel row, the crossbar band and the SRAM row (run top-16)](runs/pictures/top_run16_final.png)
+![Top layout with the channel row, the crossbar band and the SRAM row (run release-1.0)](runs/pictures/top_release-1.0_final.png)
 
-The design is **not signed off**. The channel signs off (SIGNOFF PASS, run
-channel-14). The top reads SIGNOFF OPEN (27 checks pass; open: mutants,
-electrical). The top (run top-16, on channel-14's views) meets setup and
-hold at sign-off (+3.2 ps at SS, +2.4 ps at FF), its clock trees, its IR
-drop and its routing checks, but three placement buffers stay over the slew
-limit, 25 of 30 mutants are caught against a bar of 26, and flat timing of
-the whole block misses setup at SS by 23.4 ps on the bank read and 18.8 ps
-on the requests. The ECO stage, which was to repair these, cannot route on
-the top (DRT-1231 on a pin that no repair touches), so the top is finished
-from its routed database. The RTL was frozen at commit d374837; the two
-changes since are listed in the plan ("RTL freeze"). Release 1.0 has not
-been made: a release build from a clean clone stopped at the top's
-floorplan on a constraint that the flow's `write_sdc` could not write
-back, which is fixed (`runs/closure.rst`).
+Release 1.0 is commit 3fb2b9b. `make signoff THREADS=8` from a clean clone
+into an empty build folder (run release-1.0, `runs/release-1.0.rst`) built
+both levels from RTL and printed **SIGNOFF PASS** for `bdd_channel` and
+**SIGNOFF OPEN** for `bdd_top`, so the block is **not signed off**. The
+top's one open sign-off item is mutants: 25 of 30 are caught against a bar
+of 26, and the five survivors differ only at inputs, rates or test settings
+that the specification does not allow. Every other check of the sign-off
+command passes at the top, among them setup (+16.5 ps at SS) and hold
+(+3.2 ps at FF) through the channel views, slew, IR drop, clocks, DRC and
+LVS. Of our own checks, flat timing of the whole block misses setup at SS by
+2.8 ps on one request endpoint (the bank read passes at +2.4 ps), the
+comparison of the channel views with flat timing fails, and the hand-off
+check finds the top's output arcs up to 13 ps early. The RTL was frozen at
+commit d374837; the two changes since are listed in the plan ("RTL
+freeze").
 
 ## Targets
 
-| Target | Limit | Measured | Run |
+Figures are from run release-1.0 (commit 3fb2b9b, channel and top built in
+one `make signoff`) unless the row says otherwise.
+
+| Target | Limit | Measured | Source |
 |---|---|---|---|
 | Cycles per pattern, sustained | at most 46,000 | 28,342 | sign-off bench figure `bench_pattern_cycles` |
-| Channel sign-off, both modes | SIGNOFF PASS | PASS, 27 checks; setup +55.4 ps, hold +4.9 ps | channel-14, `signoff run --record` |
-| Channel outline (goal) | at most 11,964 um2 | 11,963 um2 (99.792 x 119.88 um) | channel-14 |
-| Top setup and hold (channels by their views) | slack at least 0 | setup +3.2 ps at SS, hold +2.4 ps at FF | top-16, sign-off |
-| Flat timing, top with four channels, SS and FF, both modes | slack at least 0 | setup -23.4 ps at SS (bank read; requests -18.8 ps), hold +7.1 ps at SS and +2.4 ps at FF; shift mode passes | top-16 with channel-14, `make flat-timing` |
-| `core_clk` insertion over the block | at most 595 ps | 550.5 ps at SS, 375.3 ps at FF | top-16 with channel-14, `make clock-report` |
-| `core_clk` skew over the block; inside a channel | 100 ps; 80 ps | 93.8 / 74.2 ps; 40.9 / 46.0 ps (SS / FF) | top-16, channel-14, `make clock-report` |
-| `rx_clk` insertion | at most 350 ps | 313.0 ps at SS from the top's pins | top-16 with channel-14, `make clock-report` |
-| Lane data against its `rx_clk` at the capture flop | within 100 ps, SS and FF | worst of 40 lane edges -74.2 ps at SS, -50.5 ps at FF | top-16 with channel-14, `make lane-skew`, `doc/lane_skew.rst` |
-| Clock slew at register pins | at most 60 ps at TT | passes (sign-off clocks) | top-16, sign-off |
-| Slew at SS | at most 320 ps | 3 pins over, worst 344 ps | top-16, sign-off |
-| Static IR drop | at most 2% | passes at both levels (sign-off ir) | top-16, channel-14, sign-off |
-| SLVT share at each level | at most 28% | channel 0.3%, top 5.8% of cells (final layouts) | channel-14, top-16 |
-| Top global route overflow (R9) | none | 0 on every layer | top-16 |
-| DRC, LVS, routing | clean | clean at both levels | channel-14, top-16, sign-off |
-| Reset X-check, scan shift | every output known; every chain shifts | 32 of 32; all 15 chains of the block and the channel's 3 shift | top-16 with channel-14 |
-| Gate-level simulation | every run, every start | passes at both levels | channel-14, top-16, sign-off |
-| Coverage on RTL | 90% lines and branches | passes (sign-off coverage) | top-16 sign-off |
-| Channel utilization at RTL freeze | 58% | 56.2% placed | channel-14, `make utilization` |
-| Mutants | 26 of 30, 14 of 20 control | top 25 of 30 (open), control passes; channel passes | top-16, channel-14 |
+| Channel sign-off, both modes | SIGNOFF PASS | PASS, 27 checks; setup +55.4 ps, hold +4.9 ps | sign-off |
+| Top sign-off, both modes | SIGNOFF PASS | OPEN, 28 checks pass; open: mutants | sign-off |
+| Channel outline (goal) | at most 11,964 um2 | 11,963 um2 (99.792 x 119.88 um) | sign-off |
+| Top setup and hold (channels by their views) | slack at least 0 | setup +16.5 ps at SS, hold +3.2 ps at FF | sign-off |
+| Flat timing, top with four channels, SS and FF, both modes | slack at least 0 | setup -2.8 ps at SS (one request; bank read +2.4 ps), hold +7.1 ps at SS and +2.6 ps at FF; shift mode passes | `make flat-timing` |
+| `core_clk` insertion over the block | at most 595 ps | 550.4 ps at SS, 373.0 ps at FF | `make clock-report` |
+| `core_clk` skew over the block; inside a channel | 100 ps; 80 ps | 94.2 / 72.3 ps; 40.9 / 46.0 ps (SS / FF) | `make clock-report` |
+| `rx_clk` insertion | at most 350 ps | 313.0 ps at SS from the top's pins | `make clock-report` |
+| Lane data against its `rx_clk` at the capture flop | within 100 ps, SS and FF | worst of 40 lane edges -74.2 ps at SS, -50.5 ps at FF | `make lane-skew`, `doc/lane_skew.rst` |
+| Clock slew at register pins | at most 60 ps at TT | passes (sign-off clocks) | sign-off |
+| Slew, capacitance, fanout at SS | at most 320 ps, Liberty limits | no pin over a limit (sign-off electrical) | sign-off |
+| Static IR drop | at most 2% | top 1.47%, channel 0.39% (sign-off ir) | sign-off |
+| SLVT share at each level | at most 28% | channel 0.3%, top 6.1% of cells (final layouts) | `make utilization` |
+| Top global route overflow (R9) | none | 0 on every layer | flow log |
+| DRC, LVS, routing | clean | clean at both levels | sign-off |
+| Reset X-check, scan shift | every output known; every chain shifts | 32 of 32; all 15 chains of the block and the channel's 3 shift | `make reset-xcheck`, `make scan-flush` |
+| Gate-level simulation | every run, every start | passes at both levels | sign-off |
+| Coverage on RTL | 90% lines and branches | 96.7% lines, 94.1% branches | sign-off coverage |
+| Channel utilization at RTL freeze | 58% | 56.2% placed | `make utilization` |
+| Mutants | 26 of 30, 14 of 20 control | top 25 of 30 (open), control 17 of 20; channel passes | sign-off |
+| Hand-off views against the routed top | within 5 ps | input arcs 0.00 ps; output arcs up to 12.95 ps early (fails) | `make views` |
 
 ## Open items
 
 Every open item stands in `signoff/pending` with its figure and cause. In
 short:
 
-- Flat timing misses by 23.4 ps (bank read, bank 3 to channel 0) and
-  18.8 ps (requests, channel 0 to bank 0) at SS. The channel views read
-  the worst 40 setup paths across the boundary up to 32 ps better than flat
-  timing (`make view-compare`), since `write_timing_model` carries no
-  derate into their check arcs, so the top's repairs stop short.
-- The ECO stage stops on the top in its detailed route with DRT-1231 (no
-  access point for an untouched flop's scan pin). It stopped so with 46
-  repaired cells, with the nets of the cells beside them routed again, with
-  the repaired cells padded, and with a repair of slew and one hold
-  endpoint alone. Three placement buffers therefore stay over the slew
-  limit (worst 344 ps against 320).
-- 25 of 30 mutants are caught at the top; the five survivors show only at
-  inputs or clock rates outside the specification (plan, "Mutants that stay
-  open").
-- Release 1.0 is not made.
+- Mutants: 25 of 30 are caught at the top against a bar of 26. The five
+  survivors show only at inputs, clock rates or test settings outside the
+  specification (plan, "Mutants that stay open"); three attempts at a test
+  are listed.
+- Flat timing misses setup at SS by 2.8 ps on one request (channel 2 to
+  bank 1). The top's ECO repairs these paths through the channel views,
+  which read paths across a channel's edge 19.0 to 36.7 ps better than flat
+  timing at SS (`make view-compare` fails), because `write_timing_model`
+  characterizes each arc at no input slew while the top brings 100 to
+  140 ps of slew to the channel clock pins. The fix at the cause, a tree
+  buffer beside each channel clock pin, is not made.
+- The top's timing models give output arcs up to 12.95 ps earlier than the
+  routed design (`scan_out[13]` at SS), against the hand-off check's 5 ps,
+  because the model leaves out the wire between an output buffer and its
+  pin (`doc/integration.rst`, "Open items").
 
-The run records are in `runs/` (`runs/runs.rst` is the table, and
-`runs/signoff.csv` holds the sign-off command's recorded figures).
+The run records are in `runs/` (`runs/runs.rst` is the table,
+`runs/release-1.0.rst` the release run, and `runs/signoff.csv` holds the
+sign-off command's recorded figures).
 
 ## Layout of the repository
 
@@ -116,5 +123,5 @@ make unit-tests   # unit harnesses under tests/
 ```
 
 Build products go to `build/`, which may be a link to a cache folder. Each
-flow stage is redone when the content of its inputs changes. A full build
-takes about two hours on eight threads.
+flow stage is redone when the content of its inputs changes. `make signoff`
+from an empty build folder took 3 h 58 min on eight threads (release-1.0).
