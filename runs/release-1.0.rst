@@ -92,7 +92,11 @@ layouts:
        the channel's cells and 6.1% of the top's (at most 28%)
 
 Hand-off views (``make handoff``, ``make handoff-check``, ``RUN=release-1.0``):
-every file written, 17 of 20 checks pass. The LEF pins, netlist ports and
+every file written, 17 of 20 checks pass (listed in ``signoff/pending`` as
+handoff-check). The manifest names commit 3fb2b9b and notes that the
+checkout differed in ``doc/lane_skew.rst``, which the lane-skew step of
+``make signoff`` had just written again (run unnamed); the committed table
+was then written from the same build with ``RUN=release-1.0``. The LEF pins, netlist ports and
 GDS labels of both levels name the same pins, the channel's layout is in the
 top's GDS, the manifest matches, and the input arcs of the top's models lie
 within 0.00 ps of the routed design at SS, FF and TT. The output arcs fail
