@@ -567,3 +567,73 @@ pin is over a slew, capacitance or fanout limit. Setup +16.5 ps at SS, hold
 +3.2 ps at FF, static IR drop 1.47%, DRC, LVS, clocks, exceptions and
 gate-level simulation pass. The release build repeats this layout with the
 row removed (``release-1.0.rst``).
+
+Top-18: a buffer beside each channel clock pin (not adopted)
+------------------------------------------------------------
+
+Top-18 tried the fix at the cause that ``views-against-flat.rst`` names for
+the views' setup error. The tree stage (``flow/bdd_top/clock_tree.tcl``)
+put a BUFx24 2 um outside each channel's ``core_clk`` pin, fed from the side
+buffer of its pair, in place of the side buffer's two 55 um branches. The
+rest of the top (synthesis, placement, channel-14's views) was top-16's, and
+the tree, global route, detailed route and ECO were run again on 8 threads
+(ECO as at the working tree of that time, with the output drivers of
+top-19 below).
+
+The slew at the channel's first clock buffers (``clkbuf_0_core_clk``,
+``delaybuf_1_core_clk``, ``read_clock_delay9``) fell as intended. Read with
+``report_slews`` in flat timing at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Slew at the channel's first clock buffers (ps, SS)
+   * - top-17, routed
+     - 84.6 to 138.8
+   * - top-18, after the tree, placement estimates
+     - 24.9 to 39.3
+
+The pins came 11.4 ps later (251.2 ps at SS in the tree stage's report), and
+the register chain grew from seven buffers to eight. Global route had no
+overflow, and the ECO routed clean, but its setup rounds read +6.6 and
++1.0 ps and did not reach their 35 ps margin:
+
+::
+
+   stage  mode   corner    setup_wns    setup_tns     hold_wns     hold_tns   slew    cap fanout
+   route  func   SS             -2.6         -2.6         20.2          0.0      2      0      0
+   route  func   FF            174.8          0.0          0.5          0.0      0      0      0
+   eco    func   SS             -6.5         -8.1         20.1          0.0      0      0      0
+   eco    func   FF            176.5          0.0          2.5          0.0      0      0      0
+
+Sign-off of top-18 fails slack on the request ``u_channel0/mem_wr_en`` into
+``u_bank2/u_sram2`` (``wd_in[57]``, -6.5 ps at SS). The clock report passes
+(``core_clk`` insertion 576.5 ps at SS and 389.7 ps at FF, block skew 89.3
+and 79.6 ps). Flat timing (``make flat-timing``) fails setup at SS: bank
+read -31.0 ps (``u_bank1/u_sram1`` to ``u_channel2/u_ctrl/data_q[32]``),
+requests -10.6 ps; hold passes at +6.3 ps (SS) and +2.5 ps (FF), and shift
+mode passes.
+
+``make view-compare`` shows what the buffer changed. The request pairs now
+agree within 4.2 ps (21.6 to 32.4 ps on top-16), so the clock pin's slew was
+that part of the error. The bank read pairs now read 35.7 to 66.6 ps
+better in the views. In the worst one, the top's crossbar (an AO221x1)
+drives ``u_channel2/mem_rd_data[32]`` over a long wire, and the channel's
+first buffer behind the pin sees 237 ps of slew and takes 120.2 ps, where
+the view, written from an ideal edge, counts about 25 ps:
+
+::
+
+   17.6  237.0  109.3 1191.7 ^ u_xbar/_3076_/Y (AO221x1_ASAP7_75t_L)
+                              u_channel2/mem_rd_data[32] (bdd_channel)
+    2.2   30.4  120.2 1311.9 ^ u_channel2/hold5470/Y (BUFx2_ASAP7_75t_R)
+
+The ECO repairs these paths by the views, so it stopped at a view slack of
+about +35 ps on reads that flat timing reads at -31 ps. Hold pairs at SS now
+differ too (the views read ``ref_data`` into ``u_reduce`` 14 to 19.5 ps
+better), since a view gives each output arc its latest delay. The tree
+change is therefore not taken into the flow. It needs, in the same run, a
+bound on the slew at the channel's data input pins in the top's repairs, so
+that every pin of the channel sees the edge that its views assume. The
+layout picture is ``pictures/top_run18_final.png``.

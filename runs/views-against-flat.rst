@@ -271,3 +271,35 @@ buffer of the top's tree beside each channel clock pin, so that the pin
 sees a register pin's slew and the views' ideal slew holds. The run was
 made with the views in ``/var/cache`` (not kept); the tables above are
 copied from its ``func_slow.txt`` and ``func_fast.txt``.
+
+Top-18: a buffer beside each channel clock pin
+----------------------------------------------
+
+Top-18 (``closure.rst``) put a BUFx24 beside each channel's ``core_clk``
+pin, which took the slew at the channel's first clock buffers from 84.6 to
+138.8 ps (top-17) to 24.9 to 39.3 ps (after the tree, SS). ``make
+view-compare`` on top-18 with channel-14, difference flat minus view in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-16 (no buffer)
+     - top-18 (buffer beside each pin)
+   * - setup, SS
+     - -32.4 to -21.6 (40 of 40 over 10 ps)
+     - requests -4.2 to -4.1, bank read -66.6 to -35.7 (9 of 40 over 10 ps)
+   * - hold, SS
+     - -8.9 to -0.5 (0 of 40)
+     - 40 of 40 over 10 ps (``ref_data``, up to -19.5)
+   * - hold, FF
+     - -21.0 to -0.9 (5 of 40)
+     - 35 of 40 over 10 ps (up to -13.2)
+
+With the clock pin's slew gone, the requests agree, and what remains is the
+slew at the channel's data inputs. The crossbar drives ``mem_rd_data`` over
+long wires, and the channel's first cell behind such a pin sees up to 237 ps
+(120.2 ps of delay for a BUFx2, where the view counts about 25 ps). The
+ECO repairs to the views, so it left the reads 35.7 to 66.6 ps short in flat
+timing. A bound on the slew at every channel input pin in the top's repairs
+is the second half of the fix, and top-18 was not adopted without it.
