@@ -360,7 +360,10 @@ The corners are the kit's SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT
   timing at SS (top-16), with 100 to 140 ps of slew at the channel clock
   pins (``runs/views-against-flat.rst``), so the chip should bring
   ``core_clk`` to the block's pin with a register pin's slew, or allow
-  that much.
+  that much. Data pins count as well. On run top-18, with the clock pins'
+  slew taken away, channel read-data pins with up to 237 ps of slew read
+  36 to 67 ps later in flat timing than in the views, so the chip should
+  drive the block's inputs with the slew of a short, buffered net.
 - The kit has one set of extraction rules, so the three SPEF files of a
   level hold the same extraction. Each is written in its corner's session
   from the routed layout with the kit's rules.

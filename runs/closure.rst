@@ -577,8 +577,7 @@ put a BUFx24 2 um outside each channel's ``core_clk`` pin, fed from the side
 buffer of its pair, in place of the side buffer's two 55 um branches. The
 rest of the top (synthesis, placement, channel-14's views) was top-16's, and
 the tree, global route, detailed route and ECO were run again on 8 threads
-(ECO as at the working tree of that time, with the output drivers of
-top-19 below).
+(ECO with the output drivers of top-19 below).
 
 The slew at the channel's first clock buffers (``clkbuf_0_core_clk``,
 ``delaybuf_1_core_clk``, ``read_clock_delay9``) fell as intended. Read with
@@ -637,3 +636,44 @@ change is therefore not taken into the flow. It needs, in the same run, a
 bound on the slew at the channel's data input pins in the top's repairs, so
 that every pin of the channel sees the edge that its views assume. The
 layout picture is ``pictures/top_run18_final.png``.
+
+Top-19: a buffer beside each far output pin (not adopted)
+---------------------------------------------------------
+
+The hand-off check failed on release-1.0 because the top's timing models
+gave ``scan_out[13]`` 12.95 ps early: write_timing_model leaves out the wire
+between the last cell and an output pin, and ``scan_out[12]`` to
+``scan_out[14]`` ended on repeaters 84 to 99 um from their pins (every other
+output's driver stands within 2.7 um). Commit 55bd467 gave the ECO a
+section that puts a BUFx4f beside each output pin whose driver stands more
+than ``BDD_ECO_OUTPUT_DRIVER_UM`` (10 um) away, ahead of the repairs and of
+the parasitic estimate (made after it, the new nets stopped repair_design
+with EST-0104 on a first try). On top-18's layout ``make handoff`` and
+``make handoff-check`` then passed 20 of 20, worst output arc 1.55 ps at SS
+(``apb_prdata[0]``), 0.88 ps at FF and 1.11 ps at TT.
+
+Top-19 is top-16's routed database through that ECO on 8 threads, with the
+route stage kept (``make -o build/bdd_top/route.odb``, since only an ECO
+setting had changed in the routing section). The three buffers went in, and
+the setup rounds read the same -2.6 and +9.9 ps as on top-17, but the full
+detailed route came out differently:
+
+::
+
+   stage  mode   corner    setup_wns    setup_tns     hold_wns     hold_tns   slew    cap fanout
+   eco    func   SS              1.1          0.0         19.2          0.0      0      0      0
+   eco    func   FF            177.3          0.0          3.7          0.0      0      0      0
+
+Flat timing of top-19 fails the requests at -20.2 ps at SS (top-17:
+-2.8 ps), with the bank read at +6.5 ps and hold at +7.2 ps (SS) and +2.8 ps
+(FF). ``make view-compare`` reads the request pairs 21.3 to 21.4 ps better
+in the views, the clock-pin error that top-18 removed. The clock report
+passes (550.6 ps insertion at SS, block skew 93.3 and 71.6 ps).
+
+The three buffers are not the cause: the repairs were the same, and the
+ECO's route of every net from the kept guides moves the request paths by
+tens of ps from one run to the next, while the ECO keeps a 35 ps margin
+against views that are 20 to 30 ps optimistic. Since top-19 is worse than
+top-17 in flat timing, the output-driver section was taken out again, so
+that ``make`` still builds release-1.0's layout. It belongs in the run that
+also bounds the slew at the channel's inputs (top-18).

@@ -284,3 +284,25 @@ that the stage does not produce.
      - 0
      - 3,481 top (sign-off)
      - `release-1.0 <release-1.0.rst>`_
+   * - top-18
+     - top
+     - e3851db with a BUFx24 beside each channel clock pin (not committed) and the ECO of 55bd467, 8 threads
+     - tree, global route, detailed route, ECO, GDS, sign-off (not adopted)
+     - -6.5 (sign-off); flat -31.0
+     - -0.01
+     - +2.5 (sign-off, FF)
+     - 0
+     - 0
+     - 3,500 (sign-off)
+     - `closure <closure.rst>`_
+   * - top-19
+     - top
+     - 55bd467 (ECO output drivers), top-16's routed database, 8 threads
+     - ECO, GDS, sign-off (not adopted)
+     - +1.1 (ECO report); flat -20.2
+     - 0.00
+     - +3.7 (ECO report, FF)
+     - 0
+     - 0
+     - see record
+     - `closure <closure.rst>`_

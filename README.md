@@ -73,12 +73,16 @@ short:
   which read paths across a channel's edge 19.0 to 36.7 ps better than flat
   timing at SS (`make view-compare` fails), because `write_timing_model`
   characterizes each arc at no input slew while the top brings 100 to
-  140 ps of slew to the channel clock pins. The fix at the cause, a tree
-  buffer beside each channel clock pin, is not made.
+  140 ps of slew to the channel clock pins. Run top-18 put a buffer beside
+  each channel clock pin, which brought the request paths within 4.2 ps of
+  flat timing but left the bank read 36 to 67 ps optimistic, from the slew
+  at the channel's read-data pins, and it missed setup, so it was not
+  taken (`runs/closure.rst`).
 - The top's timing models give output arcs up to 12.95 ps earlier than the
   routed design (`scan_out[13]` at SS), against the hand-off check's 5 ps,
   because the model leaves out the wire between an output buffer and its
-  pin (`doc/integration.rst`, "Open items").
+  pin (`doc/integration.rst`, "Open items"). A buffer beside each such pin
+  passed the check on run top-18, but is not in the flow yet (run top-19).
 
 The run records are in `runs/` (`runs/runs.rst` is the table,
 `runs/release-1.0.rst` the release run, and `runs/signoff.csv` holds the
