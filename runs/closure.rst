@@ -664,7 +664,9 @@ detailed route came out differently:
    eco    func   SS              1.1          0.0         19.2          0.0      0      0      0
    eco    func   FF            177.3          0.0          3.7          0.0      0      0      0
 
-Flat timing of top-19 fails the requests at -20.2 ps at SS (top-17:
+Sign-off of top-19 (``signoff run signoff/bdd_top.toml -j 6``) printed
+SIGNOFF OPEN, 29 passed, open: mutants, with setup +1.1 ps at SS and hold
++3.7 ps at FF. Flat timing of top-19 fails the requests at -20.2 ps at SS (top-17:
 -2.8 ps), with the bank read at +6.5 ps and hold at +7.2 ps (SS) and +2.8 ps
 (FF). ``make view-compare`` reads the request pairs 21.3 to 21.4 ps better
 in the views, the clock-pin error that top-18 removed. The clock report

@@ -299,10 +299,10 @@ that the stage does not produce.
      - top
      - 55bd467 (ECO output drivers), top-16's routed database, 8 threads
      - ECO, GDS, sign-off (not adopted)
-     - +1.1 (ECO report); flat -20.2
+     - +1.1 (sign-off); flat -20.2
      - 0.00
-     - +3.7 (ECO report, FF)
+     - +3.7 (sign-off, FF)
      - 0
      - 0
-     - see record
+     - 3,482 (sign-off)
      - `closure <closure.rst>`_
