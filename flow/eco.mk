@@ -1,5 +1,5 @@
 # ECO
-# $(call eco,LEVEL,DIR,CONFIG) repairs the timing that the routed database
+# $(call eco,LEVEL,DIR,CONFIG,VIEWS) repairs the timing that the routed database
 # still misses, between the route and finishing stages. The repair reads
 # the constraints as the clock-tree stage does. DIR/eco.rpt times the
 # database before and after, one mode a session, with the mode's case
@@ -15,7 +15,7 @@ eco_time = $(call orfs_run,$(1),flow/eco.tcl,$(2),eco_timing_$(3)_$(4)) \
 define eco
 $(2)/eco.key: $(2)/route.odb FORCE
 	@flow/stage_key $$@ $(3) 'DESIGN,CLOCK TREE,ROUTING' $(2)/route.odb flow/eco.tcl \
-	  constraints/$(1).func.sdc constraints/$(1).shift.sdc
+	  constraints/$(1).func.sdc constraints/$(1).shift.sdc $(4)
 
 $(2)/eco.odb: $(2)/eco.key
 	rm -f $(2)/eco.rpt $(2)/eco.rpt.new $(2)/eco.new.odb $(2)/route.spef $(2)/eco.spef

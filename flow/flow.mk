@@ -41,9 +41,10 @@ include flow/eco.mk
 FORCE:
 
 # BACK END
-# $(call backend,LEVEL,DIR,CONFIG,SDC) gives a level its clock tree, global
-# route, detailed route, ECO and finishing stages, each restarted only when
-# the content of its inputs changes. The clock tree stage moves the port
+# $(call backend,LEVEL,DIR,CONFIG,SDC,VIEWS) gives a level its clock tree,
+# global route, detailed route, ECO and finishing stages, each restarted only
+# when the content of its inputs changes. VIEWS are the timing views of the
+# blocks inside the level, which every stage times through. The clock tree stage moves the port
 # budgets to the tree's mean arrival and repairs timing in POST_CTS_TCL.
 # Global route runs on its own, so that overflow is judged before the
 # detailed router starts. The ECO stage (flow/eco.mk) repairs what the
@@ -66,24 +67,24 @@ $(2)/cts.odb: $(2)/cts.key
 	cp $$(call orfs_results,$(1))/4_cts.odb $$@
 
 $(2)/grt.key: $(2)/cts.odb FORCE
-	@flow/stage_key $$@ $(3) DESIGN,ROUTING $(2)/cts.odb
+	@flow/stage_key $$@ $(3) DESIGN,ROUTING $(2)/cts.odb $(5)
 
 $(2)/grt.odb: $(2)/grt.key
 	$$(call orfs,$(1)) do-5_1_grt
 	cp $$(call orfs_results,$(1))/5_1_grt.odb $$@
 
 $(2)/route.key: $(2)/grt.odb FORCE
-	@flow/stage_key $$@ $(3) DESIGN,ROUTING $(2)/grt.odb
+	@flow/stage_key $$@ $(3) DESIGN,ROUTING $(2)/grt.odb $(5)
 
 $(2)/route.odb: $(2)/route.key
 	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $$(call orfs_results,$(1))/5_route.sdc $(2)/route.sdc
 	cp $$(call orfs_results,$(1))/5_route.odb $$@
 
-$(call eco,$(1),$(2),$(3))
+$(call eco,$(1),$(2),$(3),$(5))
 
 $(2)/final.key: $(2)/$($(1)_FINAL_FROM).odb FORCE
-	@flow/stage_key $$@ $(3) DESIGN,ROUTING,FINISHING $(2)/$($(1)_FINAL_FROM).odb
+	@flow/stage_key $$@ $(3) DESIGN,ROUTING,FINISHING $(2)/$($(1)_FINAL_FROM).odb $(5)
 
 $(2)/final.odb: $(2)/final.key
 	cp $(2)/$($(1)_FINAL_FROM).odb $$(call orfs_results,$(1))/5_route.odb
@@ -166,7 +167,7 @@ CHANNEL_VIEW_DB := $(CHANNEL)/$(CHANNEL_VIEW_STAGE).odb
 CHANNEL_VIEW_SPEF := $(if $(filter final,$(CHANNEL_VIEW_STAGE)),$(CURDIR)/$(CHANNEL)/results/6_final.spef)
 
 $(CHANNEL)/views.key: $(CHANNEL_VIEW_DB) FORCE
-	@flow/stage_key $@ $(CHANNEL_CONFIG) DESIGN $(CHANNEL_VIEW_DB) flow/write_views.tcl \
+	@flow/stage_key $@ $(CHANNEL_CONFIG) DESIGN,VIEWS $(CHANNEL_VIEW_DB) flow/write_views.tcl \
 	  constraints/bdd_channel.func.sdc
 
 $(CHANNEL)/views/bdd_channel.lef: $(CHANNEL)/views.key
@@ -246,7 +247,7 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.key
 
 $(TOP)/global_place.key: $(TOP)/floorplan.odb FORCE
 	@flow/stage_key $@ $(TOP_CONFIG) DESIGN,PLACEMENT $(TOP)/floorplan.odb $(TOP)/floorplan.sdc \
-	  flow/clock_root.tcl flow/scan_stitch.tcl flow/bdd_top/chains.tcl flow/bdd_top/post_global_place.tcl
+	  flow/clock_root.tcl flow/scan_stitch.tcl flow/bdd_top/chains.tcl flow/bdd_top/post_global_place.tcl $(CHANNEL_VIEWS)
 
 $(TOP)/global_place.odb: $(TOP)/global_place.key
 	$(call orfs,bdd_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -254,14 +255,14 @@ $(TOP)/global_place.odb: $(TOP)/global_place.key
 	cp $(TOP_RESULTS)/3_3_place_gp.odb $@
 
 $(TOP)/place.key: $(TOP)/global_place.odb FORCE
-	@flow/stage_key $@ $(TOP_CONFIG) DESIGN,PLACEMENT $(TOP)/global_place.odb
+	@flow/stage_key $@ $(TOP_CONFIG) DESIGN,PLACEMENT $(TOP)/global_place.odb $(CHANNEL_VIEWS)
 
 $(TOP)/place.odb: $(TOP)/place.key
 	$(call orfs,bdd_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	cp $(TOP_RESULTS)/3_place.odb $@
 
 $(TOP)/cts.key: $(CHANNEL_CLOCKS)
-$(eval $(call backend,bdd_top,$(TOP),$(TOP_CONFIG),$(TOP_SDC) $(CHANNEL_CLOCKS)))
+$(eval $(call backend,bdd_top,$(TOP),$(TOP_CONFIG),$(TOP_SDC) $(CHANNEL_CLOCKS) $(CHANNEL_VIEWS),$(CHANNEL_VIEWS)))
 
 # Timing views and abstract of the routed top, for the chip, one corner a
 # session.
