@@ -692,13 +692,9 @@ three parts from the ``core_clk`` pin on the north edge
   alone.
 - A trunk of BUFx24 runs south from the pin along the die's axis to the
   middle of the channel row and ends in an H over the four channel pins:
-  three buffers down, then one on each side, which drives a BUFx24 2 um
-  outside each of its two channel pins, 55 um away. The pin stands on the
-  row's axis, so the four branches have one length. The buffer beside each
-  channel pin keeps the slew at the channel's first clock buffers near the
-  ideal edge from which the channel's views are written. Driven straight
-  from the side buffers, those loads saw 104 to 139 ps at SS (top-16), and
-  the views then read every path across a channel's edge up to 32 ps early.
+  three buffers down, one on each side, each driving two channel pins 55 um
+  away. The pin stands on the row's axis, so the four branches have one
+  length.
 - An H of BUFx24 along the band's north edge feeds eight BUFx12f, one in the
   16 um gap of each facing SRAM pair, each clocking both macros of the pair.
 - A chain of BUFx24 at the pin delays the register tree and the SRAM H until
@@ -720,25 +716,23 @@ The figures below are the tree stage's own report at placement parasitics
      - SS
      - FF
    * - Channel clock pins
-     - 251.2
-     - 172.0
+     - 239.8
+     - 174.5
    * - Channel registers (pin plus the channel's own insertion)
-     - 516.3
-     - 335.1
+     - 504.8
+     - 337.5
    * - Top registers
-     - 512.6
-     - 333.5
+     - 494.3
+     - 320.4
    * - SRAM clock pins
-     - 481.6
-     - 318.0
+     - 457.6
+     - 303.2
 
-These come from the tree stage of run top-20 (on channel-14's views). The
-buffers beside the channel pins brought the pins 11.4 ps later than on
-top-16, and the register chain grew from seven buffers to eight. The SRAM
-H is balanced in whole buffers of about 27 ps and never later than
-``BDD_SRAM_EARLY`` (10 ps) ahead of the registers, so it came out 31.0 ps
+These come from the tree stage of run top-16 (on channel-14's views). The
+SRAM H is balanced in whole buffers of about 27 ps and never later than
+``BDD_SRAM_EARLY`` (10 ps) ahead of the registers, so it came out 36.8 ps
 ahead. Registers more than 40 um from their leaf buffer get a copy of it
-beside them (eight leaves on top-20), since a band leaf that reached peak
+beside them (four leaves on top-16), since a band leaf that reached peak
 port registers 62 um down a channel gap gave them 70 ps of clock slew at
 TT on top-15. The final figures are in the run records.
 

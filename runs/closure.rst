@@ -679,3 +679,123 @@ against views that are 20 to 30 ps optimistic. Since top-19 is worse than
 top-17 in flat timing, the output-driver section was taken out again, so
 that ``make`` still builds release-1.0's layout. It belongs in the run that
 also bounds the slew at the channel's inputs (top-18).
+
+Top-20: slew-bounded channel inputs with the clock-pin buffers (not adopted)
+----------------------------------------------------------------------------
+
+Top-20 is the combined run that top-18 and top-19 called for, made from
+commit 0ae996b on 8 threads from the top's global placement, on
+channel-14's routed layout:
+
+- The channel views characterize the core_clk inputs that the top drives
+  (``mem_rd_data``, ``seq_*`` inputs, ``cand_ready``, 186 pins) at 40 ps of
+  input slew at SS (30 at TT, 20 at FF), and each of these pins carries
+  ``max_transition : 60`` in the views, which the top's repairs and
+  sign-off hold (``flow/write_views.tcl``, channel config, section VIEWS).
+  On channel-14 the read data's setup arc moves by 6, 11 and 18 ps at SS
+  for 20, 40 and 60 ps of input slew, measured with ``set_input_transition``
+  on the routed channel in a probe session.
+- The tree of top-18 (a BUFx24 beside each channel clock pin).
+- The ECO of top-19 (a BUFx4f beside each output pin whose driver stands
+  over 10 um away).
+
+The run also found that the top's stages after the floorplan did not key
+on the channel views, although every one of them times through them: a
+first start reused the placement of top-16, since the floorplan database
+came out the same. Every top stage from global placement to finishing now
+keys on the channel's abstract and its three timing views
+(``flow/flow.mk``, ``flow/eco.mk``), and the run was started again.
+
+The global placement's repair found 1,973 slew violations and inserted
+6,344 buffers (top-16: 1,836 and 5,232). After the tree, flat timing with
+placement estimates (``make flat-timing-cts``) read setup +7.2 ps at SS,
+bank read +9.7 ps and requests +21.4 ps (top-18 at the same point: -22.1,
+-17.3 and +22.0 ps). Global route had no overflow, and detailed route left
+no violations. The ECO's rows, views with extraction:
+
+::
+
+   stage  mode   corner    setup_wns    setup_tns     hold_wns     hold_tns   slew    cap fanout
+   route  func   SS             -7.4        -11.9         19.8          0.0      0      0      0
+   route  func   FF            154.1          0.0          4.0          0.0      0      0      0
+   eco    func   SS              3.4          0.0         14.6          0.0      0      0      0
+   eco    func   FF            158.8          0.0          4.9          0.0      0      0      0
+
+The ECO's setup rounds read +10.2 and +11.9 ps, it changed 48 cells, and it
+put buffers beside ``scan_out[12]`` to ``scan_out[14]``.
+
+What the final layout reads in our own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-17 (release-1.0)
+     - top-20
+   * - flat setup at SS, bank read
+     - +2.4 ps
+     - +32.0 ps
+   * - flat setup at SS, requests
+     - -2.8 ps
+     - -0.9 ps (``u_channel1`` ``port_en_q`` to ``u_bank2/u_sram2`` ``wd_in[105]``)
+   * - flat hold at SS; at FF
+     - +7.1 ps; +2.6 ps
+     - -6.7 ps; +3.8 ps
+   * - view-compare setup pairs over 10 ps (SS)
+     - 40 of 40
+     - 1 of 40 (the others -7.5 to -4.1 ps)
+   * - view-compare hold pairs over 10 ps (SS; FF)
+     - 0 of 40; 4 of 40
+     - 40 of 40; 39 of 40
+   * - ``core_clk`` insertion at SS; block skew at SS and FF
+     - 550.4 ps; 94.2 and 72.3 ps
+     - 612.2 ps; 131.7 and 121.1 ps
+   * - hand-off output arcs
+     - 12.95 ps early
+     - 1.42 ps (``make handoff-check``, 20 of 20)
+
+The bound did what it was for: the bank read gained 29.6 ps in flat timing,
+and the views now agree with flat timing on 39 of the 40 worst setup
+paths. Three things keep the run from being taken:
+
+- The clock report fails. The bank 3 select registers in the SRAM row's
+  gap are clocked 100 ps after the mean (612.2 ps at SS), behind
+  ``clkbuf_leaf_44_core_clk_regs``, 150 um from its branch buffer
+  ``clkbuf_3_7_0_core_clk_regs`` (126.5 ps on the routed wire). The tree
+  stage found two late branches at placement estimates, but neither copy
+  of the branch buffer that it tries brought the leaves 10 ps earlier
+  there, so it added none. A probe with the clock report's measurement on
+  the tree stage's database, with the tree's M5 wire estimate, reads the
+  same registers at 642.3 ps, so the miss was visible before routing. The
+  tree was judged by flat timing and the tree stage's mean arrivals only.
+- Flat hold at SS fails by 6.7 ps on ``scan_in[12]`` into the scan input of
+  ``u_apb/tmpl_data_q[110]`` in functional mode. The input budget counts
+  from the register nearest the mean clock arrival. Flat timing takes that
+  mean over the channels' registers too, while sign-off and the ECO see the
+  top's registers only and read hold +14.6 ps at SS, so the two can count
+  from different registers (by reading of the constraint procedure, not
+  traced to the register that each picks).
+- The hold pairs of view-compare now differ, as on top-18: with the clock
+  pin's slew gone, the views' single delay per output arc reads the
+  channels' outputs (``ref_data``, ``seq_*``) 16 to 24 ps later than their
+  shortest path at SS, which flat timing finds.
+
+Sign-off of top-20 (``signoff run signoff/bdd_top.toml -j 6``, not
+recorded) printed SIGNOFF FAIL bdd_top: 27 passed; failed: levels, record;
+open: mutants. Setup reads +3.4 ps at SS and hold +4.9 ps at FF, with cell
+area 3,687.3 um2. The two failures belong to the run, not the layout:
+``record`` compares with release-1.0's recorded figures (cell area
+3,481.4 um2, power 198.19 mW, where top-20 reads 121.44 mW), and ``levels``
+finds no channel run that judged the channel GDS of this build. The
+channel's finishing stage ran again here, because a blank line added at the
+end of the channel's routing settings changed that stage's key, and it wrote
+the same database (same hash, same netlist) into a GDS with a new header.
+``make handoff`` and ``make handoff-check`` on top-20 passed 20 of 20, worst
+output arc 1.42 ps at SS (``pk_data[3]``).
+
+The next run needs, besides what top-20 carries, the bank select registers
+in the SRAM row's gaps clocked from a buffer near them (the SRAM pair
+buffers stand in the same gaps), the clock report run on the tree stage's
+database before routing, and a hold margin on the scan input ports that
+covers the two analyses' different references. The layout picture is
+``pictures/top_run20_final.png``.

@@ -306,3 +306,14 @@ that the stage does not produce.
      - 0
      - 3,482 (sign-off)
      - `closure <closure.rst>`_
+   * - top-20
+     - top
+     - 0ae996b (slew-bounded channel inputs, clock-pin buffers, ECO output drivers), 8 threads
+     - global placement to GDS, ECO, sign-off, own checks (not adopted)
+     - +3.4 (sign-off); flat -0.9
+     - 0.00
+     - +4.9 (sign-off, FF); flat -6.7 at SS
+     - 0
+     - 0
+     - 3,687 (sign-off)
+     - `closure <closure.rst>`_

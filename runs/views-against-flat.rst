@@ -303,3 +303,40 @@ long wires, and the channel's first cell behind such a pin sees up to 237 ps
 ECO repairs to the views, so it left the reads 35.7 to 66.6 ps short in flat
 timing. A bound on the slew at every channel input pin in the top's repairs
 is the second half of the fix, and top-18 was not adopted without it.
+
+Top-20: slew-bounded channel inputs
+-----------------------------------
+
+Top-20 (``closure.rst``) kept the buffers of top-18 and wrote the channel
+views with the core_clk inputs characterized at 40 ps of slew at SS, each
+with ``max_transition : 60`` that the top's repairs hold. ``make
+view-compare`` on top-20 with channel-14, difference flat minus view in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-18
+     - top-20
+   * - setup, SS
+     - -66.6 to -4.1 (9 of 40 over 10 ps)
+     - -7.5 to -4.1 (39 pairs), one pair -24.0 (1 of 40 over 10 ps)
+   * - hold, SS
+     - 40 of 40 over 10 ps (up to -19.5)
+     - 40 of 40 over 10 ps (-23.6 to -15.9)
+   * - hold, FF
+     - 35 of 40 over 10 ps (up to -13.2)
+     - 39 of 40 over 10 ps (-14.4 to -9.4)
+
+The setup side is closed but for one pair, ``seq_cap_en`` into channel 3's
+tile-writer queue (views 49.1 ps, flat 25.1 ps), where the input fans out
+inside the channel. The bank reads left the 40 worst pairs (flat +32.0 ps).
+The hold pairs are the channels' outputs (``ref_data`` into ``u_reduce``,
+``seq_scale``, ``seq_done``, ``seq_frame_start`` into the sequencer): a view
+holds one delay for each output arc, its longest, and flat timing finds the
+shorter paths 16 to 24 ps earlier at SS. These pairs keep at least
+30.8 ps of hold slack at SS and 21.7 ps at FF in flat timing, so no path
+fails by the error, but the comparison does. Separate early and late arcs
+in the views would close it, and write_timing_model writes only one. Tables from
+``build/view_compare/run/func_slow.txt`` and ``func_fast.txt`` of the run
+(not kept).

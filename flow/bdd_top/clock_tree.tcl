@@ -123,12 +123,6 @@ proc sta_pins {iterms} {
 # A straight run south from the pin to the middle of the channel row, then
 # an H over the four channel pins. The pin stands on the row's axis, so the
 # four branches are of one length.
-#
-# Each channel pin gets a buffer of its own just outside the channel's
-# edge. Fed straight from a branch buffer 55 um away, the loads behind the
-# pins saw 104 to 139 ps of slew at SS (top-16), while the channel's views
-# are written from an ideal edge, so the top read every path across a
-# channel's edge up to 32 ps early.
 set channels [lsort -command {apply {{a b} {
   expr {[lindex [center [$a getBBox]] 0] - [lindex [center [$b getBBox]] 0]}
 }}} $::channel_clock_pins]
@@ -142,9 +136,7 @@ foreach side {west east} pair [list [lrange $channels 0 1] [lrange $channels 2 3
   set x [expr {([lindex [center [[lindex $pair 0] getBBox]] 0] + [lindex [center [[lindex $pair 1] getBBox]] 0]) / 2}]
   set branch [clock_buffer core_clk_trunk_$side $net $x $branch_y]
   foreach iterm $pair {
-    lassign [center [$iterm getBBox]] edge_x edge_y
-    set feed [clock_buffer [[$iterm getInst] getName]_clock $branch $edge_x [expr {$edge_y + 2 * $micron}]]
-    $iterm connect $feed
+    $iterm connect $branch
   }
 }
 

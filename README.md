@@ -77,12 +77,20 @@ short:
   each channel clock pin, which brought the request paths within 4.2 ps of
   flat timing but left the bank read 36 to 67 ps optimistic, from the slew
   at the channel's read-data pins, and it missed setup, so it was not
-  taken (`runs/closure.rst`).
+  taken (`runs/closure.rst`). Run top-20 added a bound on that slew (the
+  channel views characterize their core_clk inputs at 40 ps and carry a
+  60 ps limit there): the bank read gained 29.6 ps in flat timing and 39
+  of the 40 worst setup pairs agreed with the views within 7.5 ps, but a
+  bank's select registers came 100 ps late on the register tree (clock
+  report fails), flat hold missed by 6.7 ps on a scan input port, and the
+  channels' output arcs read 16 to 24 ps optimistic for hold, so top-20
+  was not taken either.
 - The top's timing models give output arcs up to 12.95 ps earlier than the
   routed design (`scan_out[13]` at SS), against the hand-off check's 5 ps,
   because the model leaves out the wire between an output buffer and its
   pin (`doc/integration.rst`, "Open items"). A buffer beside each such pin
-  passed the check on run top-18, but is not in the flow yet (run top-19).
+  passed the check on runs top-18 and top-20, but is not in the flow yet
+  (runs top-19 and top-20).
 
 The run records are in `runs/` (`runs/runs.rst` is the table,
 `runs/release-1.0.rst` the release run, and `runs/signoff.csv` holds the
