@@ -167,7 +167,7 @@ CHANNEL_VIEW_DB := $(CHANNEL)/$(CHANNEL_VIEW_STAGE).odb
 CHANNEL_VIEW_SPEF := $(if $(filter final,$(CHANNEL_VIEW_STAGE)),$(CURDIR)/$(CHANNEL)/results/6_final.spef)
 
 $(CHANNEL)/views.key: $(CHANNEL_VIEW_DB) FORCE
-	@flow/stage_key $@ $(CHANNEL_CONFIG) DESIGN,VIEWS $(CHANNEL_VIEW_DB) flow/write_views.tcl \
+	@flow/stage_key $@ $(CHANNEL_CONFIG) DESIGN $(CHANNEL_VIEW_DB) flow/write_views.tcl \
 	  constraints/bdd_channel.func.sdc
 
 $(CHANNEL)/views/bdd_channel.lef: $(CHANNEL)/views.key

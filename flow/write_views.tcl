@@ -35,45 +35,7 @@ if {[info exists ::env(BDD_VIEW_SPEF)] && $::env(BDD_VIEW_SPEF) ne ""} {
 }
 
 set_clock_latency -source 0 [all_clocks]
-
-# BOUNDED INPUTS
-set bounded {}
-if {[info exists ::env(BDD_VIEW_BOUNDED_INPUTS)]} {
-  set ports [get_ports $::env(BDD_VIEW_BOUNDED_INPUTS) -filter "direction == input"]
-  foreach port $ports {
-    dict set bounded [get_name $port] 1
-  }
-  set_input_transition [dict get $::env(BDD_VIEW_INPUT_SLEW) $corner] $ports
-}
-
-set library $views/$::env(DESIGN_NAME)_$corner.lib
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $library
-
-# The model states no slew limit of its own, so the bound goes into each
-# bounded pin's group after its direction.
-if {[dict size $bounded]} {
-  set stream [open $library]
-  set lines [split [read $stream] \n]
-  close $stream
-  set text {}
-  set pin {}
-  set limited 0
-  foreach line $lines {
-    regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> pin
-    lappend text $line
-    if {[dict exists $bounded $pin] && [regexp {^(\s*)direction : input;} $line -> indent]} {
-      lappend text "${indent}max_transition : $::env(BDD_VIEW_INPUT_LIMIT);"
-      incr limited
-    }
-  }
-  if {$limited != [dict size $bounded]} {
-    error "max_transition went on $limited pins of [dict size $bounded] bounded inputs"
-  }
-  set stream [open $library w]
-  puts -nonewline $stream [join $text \n]
-  close $stream
-  puts "Views: $limited inputs characterized at [dict get $::env(BDD_VIEW_INPUT_SLEW) $corner] ps and limited to $::env(BDD_VIEW_INPUT_LIMIT) ps"
-}
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }

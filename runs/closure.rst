@@ -799,3 +799,80 @@ buffers stand in the same gaps), the clock report run on the tree stage's
 database before routing, and a hold margin on the scan input ports that
 covers the two analyses' different references. The layout picture is
 ``pictures/top_run20_final.png``.
+
+Top-21: the SRAM row's registers on buffers of their own (not adopted)
+----------------------------------------------------------------------
+
+Top-21 is top-20's placement with a new tree stage (commit 8a150d3), run
+on 8 threads from the tree to finishing. Every register in the SRAM row's
+gaps (222 on top-20's placement, the bank select registers among them)
+leaves the tree builder's leaf and is clocked from a BUFx24 beside it, fed
+from the H node of the nearest SRAM pair, with whole buffers ahead of it
+that bring it to the top registers' mean (ten buffers over four such
+buffers). Registers behind a clock gate keep their clock. The tree stage's
+report and a probe with the clock report's measurement at placement
+estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage, SS
+     - top-20
+     - top-21
+   * - top registers, mean
+     - 512.6 ps
+     - 530.6 ps
+   * - SRAM clock pins, mean
+     - 481.6 ps
+     - 489.9 ps
+   * - top's own sinks, earliest to latest
+     - to 642.3 ps (bank 3 select registers)
+     - 499.1 to 572.5 ps
+
+The register chain grew from eight buffers to nine, so the top's registers
+now stand 14.3 ps after the channels' registers (top-20: 3.6 ps before).
+
+On the routed database, before the ECO, the clock report passes at SS
+(insertion 589.6 ps, block skew 97.2 ps) and fails block skew at FF by
+2.1 ps (102.1 ps): the latest sinks are now the crossbar's read select
+registers (``u_xbar/g_read[0].g_group[6].select_q``, 589.6 ps at SS and
+411.9 ps at FF), against the channels' earliest registers (309.8 ps at
+FF). Global route had no
+overflow and detailed route left no violations. The later hold of the
+top's registers against the channels' took 636 hold buffers at global
+route (top-20: 289). The ECO's rows:
+
+::
+
+   stage  mode   corner    setup_wns    setup_tns     hold_wns     hold_tns   slew    cap fanout
+   route  func   SS            -12.6        -13.8         18.6          0.0      0      0      0
+   route  func   FF            154.1          0.0         -5.9        -62.8      0      0      0
+   eco    func   SS              2.2          0.0         19.2          0.0      0      0      0
+   eco    func   FF            169.3          0.0          1.1          0.0      0      0      0
+
+The ECO's setup rounds read +2.6 and +6.0 ps; it changed 164 cells and
+routed 403 nets again, with the three output drivers of top-20.
+
+After the ECO, the clock report (``make clock-report`` on the final
+layout) fails block skew at FF by 0.3 ps (100.3 ps; SS 95.6 ps, insertion
+588.4 ps at SS). Flat timing
+got worse than on top-20: setup -17.6 ps at SS (TNS -99.3 ps) and hold
+-9.1 ps at SS and -13.6 ps at FF (TNS -95.5 ps). The worst paths are not
+across a channel's edge, where the bank read reads -1.1 ps, the requests
++35.0 ps and hold through the requests +21.7 ps at FF, so they lie inside
+the top and at its ports (not traced further). The top's registers now
+stand 14.3 ps after the channels' registers and 18 ps after top-20's. The
+ECO, which routes every net again, moved the clock figures by up to
+1.8 ps. ``make view-compare``
+reads 2 of 40 setup pairs over 10 ps, and 40 of 40 and 35 of 40 hold pairs
+at SS and FF, as on top-20. Sign-off was not run on top-21, and neither
+were the hand-off views.
+
+The row's own buffers took the SRAM row's registers out of the clock
+report's tail, but the nine-buffer chain moved every top register later,
+and the next late leaves (the crossbar's read select registers in the
+band) came to the end of the skew. Top-21 is not adopted. What it shows is
+that the tree needs its late leaves judged at the tree stage with the
+clock report's own measurement, and the register chain balanced with
+finer steps than one BUFx24. The layout picture is
+``pictures/top_run21_final.png``.

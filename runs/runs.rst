@@ -317,3 +317,14 @@ that the stage does not produce.
      - 0
      - 3,687 (sign-off)
      - `closure <closure.rst>`_
+   * - top-21
+     - top
+     - 8a150d3 (top-20 with the SRAM row's registers on buffers of their own), top-20's placement, 8 threads
+     - tree, global route, detailed route, ECO, GDS, own checks; sign-off not run (not adopted)
+     - +2.2 (ECO, views); flat -17.6
+     - 0.00
+     - +1.1 (ECO, views, FF); flat -13.6 at FF
+     - 0
+     - 0
+     - not measured
+     - `closure <closure.rst>`_

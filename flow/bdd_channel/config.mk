@@ -61,14 +61,3 @@ export CTS_BUF_DISTANCE       = 60
 # ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export SKIP_REPORT_METRICS = 1
-
-# VIEWS
-# The timing model holds one scalar an arc, taken at one input slew. The
-# core_clk inputs that the top drives are characterized near the middle of
-# the slew that the top leaves there, and their pins carry a max_transition
-# that the top's repairs and sign-off hold. On channel-14 the read data's
-# setup arc moves by 6, 11 and 18 ps at SS for 20, 40 and 60 ps of input
-# slew, and the top brought up to 237 ps to these pins (top-18).
-export BDD_VIEW_BOUNDED_INPUTS = mem_rd_data[*] seq_* cand_ready
-export BDD_VIEW_INPUT_SLEW     = slow 40 typ 30 fast 20
-export BDD_VIEW_INPUT_LIMIT    = 60

@@ -123,12 +123,6 @@ proc sta_pins {iterms} {
 # A straight run south from the pin to the middle of the channel row, then
 # an H over the four channel pins. The pin stands on the row's axis, so the
 # four branches are of one length.
-#
-# Each channel pin gets a buffer of its own just outside the channel's
-# edge. Fed straight from a branch buffer 55 um away, the loads behind the
-# pins saw 104 to 139 ps of slew at SS (top-16), while the channel's views
-# are written from an ideal edge, so the top read every path across a
-# channel's edge up to 32 ps early.
 set channels [lsort -command {apply {{a b} {
   expr {[lindex [center [$a getBBox]] 0] - [lindex [center [$b getBBox]] 0]}
 }}} $::channel_clock_pins]
@@ -142,9 +136,7 @@ foreach side {west east} pair [list [lrange $channels 0 1] [lrange $channels 2 3
   set x [expr {([lindex [center [[lindex $pair 0] getBBox]] 0] + [lindex [center [[lindex $pair 1] getBBox]] 0]) / 2}]
   set branch [clock_buffer core_clk_trunk_$side $net $x $branch_y]
   foreach iterm $pair {
-    lassign [center [$iterm getBBox]] edge_x edge_y
-    set feed [clock_buffer [[$iterm getInst] getName]_clock $branch $edge_x [expr {$edge_y + 2 * $micron}]]
-    $iterm connect $feed
+    $iterm connect $branch
   }
 }
 
@@ -186,79 +178,6 @@ proc sram_h {name input points y} {
   sram_h ${name}1 $net [lrange $points $half end] $y
 }
 sram_h sram_clock $core_net $points $h_y
-
-# REGISTERS IN THE SRAM ROW
-# The bank select registers stand in the SRAM row's gaps, far from the
-# band where the tree builder puts its branches. On top-20 one of their
-# leaves hung 150 um from its branch buffer and came 100 ps after the mean
-# (612.2 ps at SS), and copies of the branch buffer gained nothing. Every
-# register in the row is taken off its leaf and clocked from a buffer of
-# its own beside it, fed from the H node of the nearest SRAM pair, so that
-# it stands with the SRAMs of its gap.
-set pair_inputs {}
-foreach inst [$block getInsts] {
-  if {[string match sram_clock* [$inst getName]] && [[$inst getMaster] getName] eq [$::sram_clock_master getName]} {
-    lassign [center [$inst getBBox]] x y
-    lappend pair_inputs [list $x [[$inst findITerm A] getNet]]
-  }
-}
-# A register behind a clock gate keeps its clock.
-proc buffered_from_port {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64} {incr depth} {
-    if {[llength [$net getBTerms]]} {
-      return 1
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return 0
-}
-
-set row_registers {}
-foreach pin [top_register_clocks] {
-  set iterm [sta::sta_to_db_pin $pin]
-  lassign [center [[$iterm getInst] getBBox]] x y
-  if {$y < $row_y || ![buffered_from_port $iterm]} {
-    continue
-  }
-  set nearest [lindex [lsort -real -index 0 [lmap pair $pair_inputs {list [expr {abs([lindex $pair 0] - $x)}] [lindex $pair 1]}]] 0 1]
-  dict lappend row_registers [$nearest getName] $iterm
-}
-set emptied {}
-set ::row_buffers {}
-dict for {name iterms} $row_registers {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [center [[$iterm getInst] getBBox]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set count [llength $iterms]
-  set net [clock_buffer ${name}_row_registers [$block findNet $name] [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  lappend ::row_buffers ${name}_row_registers
-  foreach iterm $iterms {
-    set old [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $net
-    dict set emptied [$old getName] 1
-  }
-}
-
-# A leaf that lost every register goes.
-foreach name [dict keys $emptied] {
-  set net [$block findNet $name]
-  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-    set leaf [[$net getFirstOutput] getInst]
-    odb::dbInst_destroy $leaf
-    odb::dbNet_destroy $net
-  }
-}
-utl::info FLW 963 "Registers in the SRAM row: [tcl::mathop::+ 0 {*}[lmap iterms [dict values $row_registers] {llength $iterms}]] registers on [dict size $row_registers] buffers beside the SRAM pairs"
 
 # LATE LEAVES
 # Leaves in the SRAM row's gaps came about 55 ps after the median register
@@ -407,28 +326,6 @@ $sram_root connect $feed
 lassign [offsets $channel_pins $register_pins $sram_pins $slow] registers_early srams_early
 utl::info FLW 958 [format "Balance at %s: %d buffers ahead of the registers and SRAMs, %d more ahead of the SRAMs; registers %.1f ps before the channels' registers, SRAMs %.1f ps before the registers" \
   $slow $step $sram_step [expr {$registers_early * 1e12}] [expr {$srams_early * 1e12}]]
-
-# The buffers of the SRAM row's registers stand with the SRAMs, ahead of the
-# top's registers. Each gets the whole buffers of delay that bring its
-# registers nearest the top registers' mean.
-estimate_parasitics -placement
-set registers_mean [dict get [clock_arrival $register_pins] $slow]
-set row_delays 0
-foreach name $::row_buffers {
-  set buffer [$block findInst $name]
-  set pins [sta_pins [lsearch -all -inline -not [[[$buffer findITerm Y] getNet] getITerms] [$buffer findITerm Y]]]
-  set count [expr {round(($registers_mean - [dict get [clock_arrival $pins] $slow]) / 27e-12)}]
-  set input [$buffer findITerm A]
-  set feed [$input getNet]
-  lassign [center [$buffer getBBox]] x y
-  for {set index 0} {$index < $count} {incr index} {
-    set feed [clock_buffer ${name}_delay$index $feed $x $y]
-  }
-  $input disconnect
-  $input connect $feed
-  incr row_delays [expr {max(0, $count)}]
-}
-utl::info FLW 964 "Registers in the SRAM row: $row_delays delay buffers ahead of [llength $::row_buffers] buffers"
 
 # ARRIVALS BY SINK GROUP
 estimate_parasitics -placement

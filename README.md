@@ -84,7 +84,9 @@ short:
   bank's select registers came 100 ps late on the register tree (clock
   report fails), flat hold missed by 6.7 ps on a scan input port, and the
   channels' output arcs read 16 to 24 ps optimistic for hold, so top-20
-  was not taken either.
+  was not taken either. Run top-21 gave the SRAM row's registers buffers of
+  their own; the clock report then missed block skew at FF by 0.3 ps, and
+  flat timing got worse inside the top, so it was not taken.
 - The top's timing models give output arcs up to 12.95 ps earlier than the
   routed design (`scan_out[13]` at SS), against the hand-off check's 5 ps,
   because the model leaves out the wire between an output buffer and its
