@@ -36,7 +36,7 @@ include flow/eco.mk
 .PHONY: FORCE channel-synth channel-floorplan channel-global-place channel-place channel-views \
         channel-cts channel-grt channel-route channel-eco channel-final \
         channel-ci channel-check top-synth top-floorplan top-global-place top-place top-ci \
-        top-check top-cts top-grt top-route top-eco top-final top-views cells-by-unit
+        top-check top-cts top-grt top-route top-eco top-flat-repair top-final top-views cells-by-unit
 
 FORCE:
 
@@ -53,9 +53,10 @@ FORCE:
 # SDC is kept beside the routed database, since finishing reads it with
 # whichever database it starts from.
 # LEVEL_FINAL_FROM = route finishes a level from its routed database and
-# leaves the ECO stage out; FINAL_FROM sets both levels.
+# leaves the ECO stage out; FINAL_FROM sets both levels. The top finishes
+# from its flat repair, which follows the ECO stage.
 bdd_channel_FINAL_FROM ?= $(or $(FINAL_FROM),eco)
-bdd_top_FINAL_FROM ?= $(or $(FINAL_FROM),eco)
+bdd_top_FINAL_FROM ?= $(or $(FINAL_FROM),flat_repair)
 
 define backend
 $(2)/cts.key: $(2)/place.odb FORCE
@@ -264,6 +265,59 @@ $(TOP)/place.odb: $(TOP)/place.key
 $(TOP)/cts.key: $(CHANNEL_CLOCKS)
 $(eval $(call backend,bdd_top,$(TOP),$(TOP_CONFIG),$(TOP_SDC) $(CHANNEL_CLOCKS) $(CHANNEL_VIEWS),$(CHANNEL_VIEWS)))
 
+# FLAT REPAIR
+# The channel views read the paths across a channel's edge up to 37 ps
+# better than flat timing does, so the repairs that time through them leave
+# some of those paths short. Here the ECO's database is timed flat with the
+# routed channels, and the top's cells on every path under the margin move
+# to a faster threshold voltage of the same footprint. Neither placement nor
+# routing changes. flat_repair/repair.rpt has the slack before and after.
+FLAT_REPAIR := $(TOP)/flat_repair
+top-flat-repair: $(TOP)/flat_repair.odb
+
+$(TOP)/flat_repair.key: $(TOP)/eco.odb $(CHANNEL)/final.odb FORCE
+	@flow/stage_key $@ $(TOP_CONFIG) DESIGN $(TOP)/eco.odb $(CHANNEL)/results/6_final.v \
+	  $(CHANNEL)/results/6_final.spef flow/flat_export.tcl flow/bdd_top/flat_repair.sh \
+	  flow/bdd_top/flat_repair.tcl flow/bdd_top/swap_cells.tcl scripts/clock_report/liberty.tcl $(TOP_SDC)
+
+$(TOP)/flat_repair.odb: $(TOP)/flat_repair.key
+	rm -rf $(FLAT_REPAIR) $(TOP)/flat_repair.new.odb
+	mkdir -p $(FLAT_REPAIR)
+	$(call orfs_run,bdd_top,flow/flat_export.tcl,$(TOP)/eco.odb,flat_export) BDD_EXPORT=$(CURDIR)/$(FLAT_REPAIR)/top
+	flow/bdd_top/flat_repair.sh $(FLAT_REPAIR)/top.v $(FLAT_REPAIR)/top.spef $(CHANNEL)/results/6_final.v \
+	  $(CHANNEL)/results/6_final.spef $(FLAT_REPAIR) > $(FLAT_REPAIR)/repair.rpt || { cat $(FLAT_REPAIR)/repair.rpt; exit 1; }
+	cat $(FLAT_REPAIR)/repair.rpt
+	$(call orfs_run,bdd_top,flow/bdd_top/swap_cells.tcl,$(TOP)/eco.odb,swap_cells) \
+	  BDD_SWAPS=$(CURDIR)/$(FLAT_REPAIR)/swaps.txt BDD_SWAPPED_DB=$(CURDIR)/$(TOP)/flat_repair.new.odb
+	rm -f $(FLAT_REPAIR)/top.v $(FLAT_REPAIR)/top.spef
+	mv $(TOP)/flat_repair.new.odb $@
+
+# The swap stage must stop on a bad list: an instance that the database
+# does not hold, and a cell of another footprint in place of a chosen one.
+FLAT_REPAIR_SELFTEST := build/flat_repair_selftest
+
+# $(call swap_expect_fail,NAME,MESSAGE)
+swap_expect_fail = if $(call orfs_run,bdd_top,flow/bdd_top/swap_cells.tcl,$(TOP)/eco.odb,swap_selftest_$(1)) \
+    BDD_SWAPS=$(CURDIR)/$(FLAT_REPAIR_SELFTEST)/$(1).txt BDD_SWAPPED_DB=$(CURDIR)/$(FLAT_REPAIR_SELFTEST)/$(1).odb \
+    > $(FLAT_REPAIR_SELFTEST)/$(1).out 2>&1; then \
+    echo "FAIL $(1): the swaps were applied"; exit 1; \
+  elif grep -q '$(2)' $(FLAT_REPAIR_SELFTEST)/$(1).out; then \
+    echo "PASS $(1)"; \
+  else \
+    echo "FAIL $(1): no $(2) in $(FLAT_REPAIR_SELFTEST)/$(1).out"; exit 1; \
+  fi
+
+.PHONY: flat-repair-selftest
+
+flat-repair-selftest:
+	test -s $(FLAT_REPAIR)/swaps.txt
+	rm -rf $(FLAT_REPAIR_SELFTEST)
+	mkdir -p $(FLAT_REPAIR_SELFTEST)
+	echo "u_no_such_cell BUFx2_ASAP7_75t_SL" > $(FLAT_REPAIR_SELFTEST)/unknown.txt
+	head -1 $(FLAT_REPAIR)/swaps.txt | awk '{print $$1, "DFFHQNx3_ASAP7_75t_SL"}' > $(FLAT_REPAIR_SELFTEST)/footprint.txt
+	@$(call swap_expect_fail,unknown,FLW-0992)
+	@$(call swap_expect_fail,footprint,FLW-0993)
+
 # Timing views and abstract of the routed top, for the chip, one corner a
 # session.
 $(TOP)/views.key: $(TOP)/final.odb FORCE
@@ -289,3 +343,4 @@ top-check: $(TOP)/place.odb
 # REPORTS
 cells-by-unit: $(CHANNEL)/synth.v
 	$(or $(PYTHON),python3) scripts/cells_by_unit $(CHANNEL)/synth.v $(wildcard $(TOP)/synth.v)
+
