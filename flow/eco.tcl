@@ -87,25 +87,6 @@ if {[info exists ::env(BDD_ECO_MODE)]} {
   exit
 }
 
-# Nets that the repairs change are estimated from placement until they are
-# routed again, so the estimate goes in first and the extraction over it.
-estimate_parasitics -placement
-foreach corner [dict keys $corner_names] {
-  read_spef -corner $corner $spef
-}
-
-# CONSTRAINTS
-# Read as the clock-tree stage reads them, with scan enable and test mode
-# left free, so that shift paths take part in the hold repair.
-set ::clock_tree_built 1
-source $::env(BDD_SDC_FILE)
-set_propagated_clock [all_clocks]
-
-puts $report_heading
-foreach row [violation_rows route flow] {
-  puts $row
-}
-
 # CELLS AND NETS BEFORE
 # A cell is known by its outline and pin shapes, so that a swap to another
 # threshold voltage of the same footprint neither moves it nor reroutes it.
@@ -158,6 +139,70 @@ proc connection_snapshot {} {
 remove_fillers
 set cells_before [placement_snapshot]
 set nets_before [connection_snapshot]
+
+# OUTPUT DRIVERS
+# An output pin whose driver stands more than BDD_ECO_OUTPUT_DRIVER_UM away
+# gets a buffer of its own beside it. The level's timing model leaves out
+# the wire between the last cell and an output pin, and a repeater 93 um
+# from scan_out[13] put that arc 12.95 ps early in the top's views
+# (release-1.0). The buffers go in before the parasitics are estimated:
+# made afterwards, their nets stopped repair_design with EST-0104.
+if {[info exists ::env(BDD_ECO_OUTPUT_DRIVER_UM)]} {
+  set reach [expr {$::env(BDD_ECO_OUTPUT_DRIVER_UM) * [$block getDbUnitsPerMicron]}]
+  set output_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+  set core [$block getCoreArea]
+  set output_buffers 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} {
+      continue
+    }
+
+    # The pin keeps its net, and the old driver and any other loads move to
+    # a net of their own ahead of the buffer.
+    set name [string trim [regsub -all {\W+} [$bterm getName] _] _]_output
+    set feed [odb::dbNet_create $block ${name}_feed]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    set buffer [odb::dbInst_create $block $output_master $name]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$output_master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$output_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr output_buffers
+  }
+  utl::info FLW 982 "Output drivers: $output_buffers output pins given a buffer beside them"
+}
+
+# Nets that the repairs change are estimated from placement until they are
+# routed again, so the estimate goes in first and the extraction over it.
+estimate_parasitics -placement
+foreach corner [dict keys $corner_names] {
+  read_spef -corner $corner $spef
+}
+
+# CONSTRAINTS
+# Read as the clock-tree stage reads them, with scan enable and test mode
+# left free, so that shift paths take part in the hold repair.
+set ::clock_tree_built 1
+source $::env(BDD_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+puts $report_heading
+foreach row [violation_rows route flow] {
+  puts $row
+}
 
 # REPAIR
 # The database is timed here with the extraction that sign-off makes, so the

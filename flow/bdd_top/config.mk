@@ -89,6 +89,9 @@ export BDD_ECO_SETUP_MARGIN = 35
 # three rounds, each from the extraction read again (flow/eco.tcl).
 export BDD_ECO_REROUTE_ALL = 1
 export BDD_ECO_SETUP_ROUNDS = 3
+# The top's own scan outputs end on repeaters up to 99 um from their pins,
+# which the top's timing model reads as wire-free (flow/eco.tcl).
+export BDD_ECO_OUTPUT_DRIVER_UM = 10
 export SKIP_REPORT_METRICS = 1
 
 # FINISHING
