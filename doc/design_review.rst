@@ -91,9 +91,12 @@ First review
        and the requests at -18.8 ps at SS (top-15: -59.5 and -10.5 ps),
        while sign-off through the channel views passes at +3.2 ps. The
        top's ECO (three rounds of setup repair at 35 ps margin, then a
-       full detailed route) took them to +2.4 ps and -2.8 ps on top-17;
-       one request endpoint still misses in flat timing (open). No
-       request register was added
+       full detailed route) took them to +2.4 ps and -2.8 ps on top-17.
+       A flat repair after the ECO now times these paths flat and moves
+       the top's cells on them to faster threshold voltages (plan, "Paths
+       across the channel edge"): run top-23 reads the bank read at
+       +13.9 ps and the requests at +10.6 ps at SS. No request register
+       was added
    * - R9
      - A 42 um crossbar band carries about 1,350 wires across a vertical cut
        against 1,148 tracks after derate.

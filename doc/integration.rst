@@ -388,16 +388,12 @@ Open items
 ----------
 
 - The block is not signed off. The top's sign-off is open on mutants
-  (25 of 30 caught against 26), and flat timing of the whole block misses
-  setup at SS by 2.8 ps on one request into bank 1 (release-1.0).
-- The top's timing models give the output arcs too early. The input arcs
-  of release-1.0's models match the routed design to 0.00 ps at every
-  corner, but the output arcs are up to 12.95 ps early at SS, 11.81 ps at
-  FF and 12.23 ps at TT (``scan_out[13]``; top-13: 55.4 ps on
-  ``pk_data[45]``), because the model leaves out the wire between each
-  output buffer and its pin. Until this is closed, the chip should time
-  the outputs from the hand-off netlist and SPEF, or add that margin, and
-  ``make handoff-check`` fails on it.
+  (25 of 30 caught against 26).
+- The timing models leave out the wire between each output's last cell
+  and its pin. Every top output whose driver stood over 10 um from its pin
+  now has a buffer beside it, and the output arcs of run top-23's models
+  lie within 1.48 ps of the routed design (release-1.0: up to 12.95 ps
+  early at SS on ``scan_out[13]``).
 - A model gives one delay for each output arc, the latest. The earliest
   arrival at an output is up to 149.5 ps earlier at SS and 87.3 ps at FF
   (top-13; release-1.0: 166.9 ps at SS and 96.3 ps at FF on

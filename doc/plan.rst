@@ -796,6 +796,29 @@ The budgets are the input and output delays of
 same figures at 10 ns. The link ports are timed against their pins instead,
 and the scan ports against their chain's clock.
 
+Paths across the channel edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top is placed, clocked, routed and repaired against the channels'
+Liberty views. Those views read the bank read and the requests 19 to 37 ps
+better than flat timing of the same layout at SS, because each arc is
+characterized at an ideal slew on its input pin while the top brings 100 to
+140 ps of slew to the channel clock pins and up to 237 ps to some read-data
+pins (``runs/views-against-flat.rst``). Repairs that stop at the views'
+zero therefore leave some of these paths short in flat timing.
+
+After the ECO stage the top is therefore timed flat, with the four routed
+channels and the finishing stage's extraction
+(``flow/bdd_top/flat_repair.tcl``). Every path under 10 ps of setup slack
+at SS in ``func`` is followed, and each combinational cell of the top on it
+moves to the next faster threshold voltage of the same footprint (RVT to
+LVT, LVT to SLVT). A cell keeps its threshold voltage where its output has
+less than 30 ps of hold slack at FF in either mode, at SS in ``shift``, or
+at SS in ``func`` at the time of the swap. A swap takes a few ps off every
+path through the cell, and a path can hold several swapped cells, so the
+guard is about three swaps' worth. Neither placement nor routing changes,
+and the channels are not touched.
+
 Verification
 ------------
 

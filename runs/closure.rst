@@ -876,3 +876,176 @@ that the tree needs its late leaves judged at the tree stage with the
 clock report's own measurement, and the register chain balanced with
 finer steps than one BUFx24. The layout picture is
 ``pictures/top_run21_final.png``.
+
+Top-22: flat repair by threshold voltage
+----------------------------------------
+
+Release-1.0 met setup through the channel views (+16.5 ps at SS) but missed
+it in flat timing by 2.8 ps on one request, with the bank read at +2.4 ps,
+because the views read the paths across a channel's edge 19 to 37 ps
+better than flat timing. The top's repairs had no way to see that. Top-22
+adds a stage between the ECO and finishing (commit 891e31c, plan "Paths
+across the channel edge") that times the ECO's database flat with the four
+routed channels and moves the top's cells on every path under 10 ps at SS
+to a faster threshold voltage of the same footprint. It ran on the ECO
+database of a rebuild of release-1.0's flow, and the finished netlist
+differs from the release build's in the 50 swapped cells alone, so
+placement and routing are release-1.0's. The stage, finishing and the
+checks below ran on 8 threads. The stage's report:
+
+::
+
+   before shift slow: setup WNS 2468.6 ps, TNS 0.0 ps, hold WNS 7.1 ps
+   DONE shift slow: 6 cells under 30 ps of hold slack kept
+   before shift fast: setup WNS 2500.9 ps, TNS 0.0 ps, hold WNS 3.2 ps
+   DONE shift fast: 838 cells under 30 ps of hold slack kept
+   before func fast: setup WNS 189.5 ps, TNS 0.0 ps, hold WNS 2.6 ps
+   DONE func fast: 2550 cells under 30 ps of hold slack kept
+   before func slow: setup WNS -2.8 ps, TNS -2.8 ps, hold WNS 7.1 ps
+   round 1: 16 endpoints under 10 ps, 50 cells swapped
+   round 2: 0 endpoints under 10 ps, 0 cells swapped
+   after func slow: setup WNS 10.0 ps, TNS 0.0 ps, hold WNS 7.1 ps
+
+The 50 cells are buffers and select gates of the crossbar (25) and of the
+banks' write-data and read trunks (25); 44 went to SLVT and 6 to LVT. The
+path that missed, from channel 2's ``port_bank_q[1]`` to bank 1's
+``wd_in[102]``, ran through seven LVT cells of the top, among them an
+AO221x2 of 159.7 ps behind a BUFx12f with 99 loads.
+
+``make flat-timing`` on the finished layout (40 passed, 0 failed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing
+     - release-1.0
+     - top-22
+   * - setup at SS, func
+     - -2.8 ps
+     - +10.0 ps
+   * - bank read at SS
+     - +2.4 ps
+     - +10.0 ps
+   * - requests at SS
+     - -2.8 ps
+     - +10.5 ps
+   * - hold at SS and FF, func
+     - +7.1 and +2.6 ps
+     - +7.1 and +2.6 ps
+   * - hold at SS and FF, shift
+     - +7.1 and +3.2 ps
+     - +7.1 and +3.2 ps
+
+The clock report passes as on release-1.0 (26 passed; the stage touches no
+clock cell), and SLVT is 1,561 of the top's 24,979 cells (6.2%).
+
+Sign-off of top-22 (``signoff run signoff/bdd_top.toml -j 6``) ended as
+release-1.0 did, open on mutants alone:
+
+::
+
+   PASS  slack        36 of 36 items passed, 147 s
+   PASS  drc          3 of 3 items passed, 2967 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN bdd_top (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+Setup through the channel views rose from +16.5 to +32.7 ps at SS, since
+the swapped cells also lie on the views' worst paths. Hold stayed at
++3.2 ps at FF, and power at 198.19 mW. ``make view-compare`` fails as on
+release-1.0 (40 of 40 setup pairs at SS and 4 of 40 hold pairs at FF over
+10 ps), because the views are the same: the stage works around their error
+and does not remove it. Lane skew was not run again, since no swapped cell
+lies on a link path, and neither were the hand-off views.
+
+Top-23: output drivers in the ECO, then the flat repair
+-------------------------------------------------------
+
+The hand-off check finds the top's output arcs up to 12.95 ps early in
+release-1.0's models, because ``write_timing_model`` leaves out the wire
+between an output pin and its driver, and three scan outputs ended on
+repeaters 84 to 99 um away. A buffer beside each such pin, made in the ECO
+stage, passed the check on top-18 and top-20, but the ECO's full detailed
+route that it needs moved the requests by up to 20 ps in flat timing
+(top-19), and nothing after the ECO saw that. Top-23 (commit 126e65f) puts
+the output drivers back into the ECO, ahead of the flat repair. It ran on
+8 threads from release-1.0's routed database through the ECO, the flat
+repair and finishing.
+
+The ECO placed the three output drivers, changed 96 cells, routed every
+net again from its guides in 44 minutes and left no violation. Its rows,
+timed through the channel views:
+
+::
+
+   stage  mode   corner    setup_wns    setup_tns     hold_wns     hold_tns   slew    cap fanout
+   route  func   SS              3.2          0.0         19.9          0.0      3      0      0
+   route  func   FF            175.0          0.0          2.4          0.0      0      0      0
+   eco    func   SS              1.1          0.0         19.2          0.0      0      0      0
+   eco    func   FF            177.3          0.0          3.7          0.0      0      0      0
+
+Flat timing of the ECO's database read -20.2 ps at SS (TNS -148.6 ps), as
+on top-19. The flat repair took it to its margin in one round:
+
+::
+
+   before func slow: setup WNS -20.2 ps, TNS -148.6 ps, hold WNS 7.2 ps
+   round 1: 69 endpoints under 10 ps, 134 cells swapped
+   round 2: 0 endpoints under 10 ps, 0 cells swapped
+   after func slow: setup WNS 10.6 ps, TNS 0.0 ps, hold WNS 7.2 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own checks on the final layout
+     - release-1.0
+     - top-23
+   * - flat setup at SS, func (bank read; requests)
+     - -2.8 ps (+2.4; -2.8)
+     - +10.6 ps (+13.9; +10.6)
+   * - flat hold at SS and FF, func
+     - +7.1 and +2.6 ps
+     - +7.2 and +2.8 ps
+   * - ``core_clk`` insertion, SS and FF
+     - 550.4 and 373.0 ps
+     - 550.6 and 373.2 ps
+   * - block skew, SS and FF
+     - 94.2 and 72.3 ps
+     - 93.3 and 71.6 ps
+   * - worst lane at SS and FF
+     - -74.2 and -50.5 ps
+     - -74.2 and -50.5 ps
+
+``make flat-timing`` passed 40 of 40, the clock report 26 of 26 and the
+lane check 9 of 9.
+
+Scan flush traced and shifted all 15 chains of the block (30,220 flops)
+and the channel's three, through the new drivers of ``scan_out[12]`` to
+``scan_out[14]``, the reset X-check passed 32 of 32, and SLVT
+is 1,646 of the top's 24,982 cells (6.6%). The hand-off views
+(``make views``, 2 threads) pass their check 20 of 20, with the worst
+output arc 1.48 ps at SS, 0.84 ps at FF and 1.06 ps at TT
+(``apb_prdata[2]``), against 12.95 ps on release-1.0. ``make
+view-compare`` fails as on top-22, since the channel views are unchanged.
+The layout picture is ``pictures/top_run23_final.png``, drawn with the
+routing, since at this scale a standard cell is under one pixel.
+
+Sign-off of top-23 (``signoff run signoff/bdd_top.toml -j 6``, from a
+worktree of commit 126e65f beside the checkout, where the lock has nothing
+to compare and reads N/A):
+
+::
+
+   PASS  slack        36 of 36 items passed, 289 s
+   PASS  drc          3 of 3 items passed, 2862 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN bdd_top (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Setup through the channel views is +35.1 ps at SS, hold +3.7 ps at FF,
+power 198.20 mW and IR drop 1.47%. Top-23 is adopted: it closes flat timing
+and the hand-off check, and it keeps every clock, lane and sign-off figure
+of release-1.0. It was not built from an empty build folder: its ECO
+started from release-1.0's routed database, which ``make`` rebuilds from
+the same inputs, so ``make signoff`` at this flow is expected to give the
+same layout, but that has not been run.

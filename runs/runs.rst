@@ -328,3 +328,25 @@ that the stage does not produce.
      - 0
      - not measured
      - `closure <closure.rst>`_
+   * - top-22
+     - top
+     - 891e31c (flat repair after the ECO), release-1.0's ECO database, 8 threads
+     - flat repair, GDS, sign-off, own checks (followed by top-23)
+     - +32.7 (sign-off); flat +10.0
+     - 0.00
+     - +3.2 (sign-off, FF); flat +2.6 at FF
+     - 0
+     - 0
+     - 3,481 (sign-off)
+     - `closure <closure.rst>`_
+   * - top-23
+     - top
+     - 126e65f (output drivers in the ECO, then the flat repair), release-1.0's routed database, 8 threads
+     - ECO, flat repair, GDS, sign-off, own checks, hand-off views (adopted)
+     - +35.1 (sign-off); flat +10.6
+     - 0.00
+     - +3.7 (sign-off, FF); flat +2.8 at FF
+     - 0
+     - 0
+     - 3,482 (sign-off)
+     - `closure <closure.rst>`_

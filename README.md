@@ -11,53 +11,60 @@ refinement of each peak to a quarter pixel, the APB registers and the 64-bit
 peak record port. The block is built in ASAP7 with OpenROAD-flow-scripts and
 our own Tcl hooks.
 
-![Top layout with the channel row, the crossbar band and the SRAM row (run release-1.0)](runs/pictures/top_release-1.0_final.png)
+![Top layout with the SRAM row, the crossbar band and the channel row, routing shown (run top-23)](runs/pictures/top_run23_final.png)
 
-Release 1.0 is commit 3fb2b9b. `make signoff THREADS=8` from a clean clone
-into an empty build folder (run release-1.0, `runs/release-1.0.rst`) built
-both levels from RTL and printed **SIGNOFF PASS** for `bdd_channel` and
-**SIGNOFF OPEN** for `bdd_top`, so the block is **not signed off**. The
+The block is **not signed off**. Release 1.0 is commit 3fb2b9b: `make
+signoff THREADS=8` from a clean clone into an empty build folder (run
+release-1.0, `runs/release-1.0.rst`) built both levels from RTL and printed
+**SIGNOFF PASS** for `bdd_channel` and **SIGNOFF OPEN** for `bdd_top`. The
 top's one open sign-off item is mutants: 25 of 30 are caught against a bar
 of 26, and the five survivors differ only at inputs, rates or test settings
-that the specification does not allow. Every other check of the sign-off
-command passes at the top, among them setup (+16.5 ps at SS) and hold
-(+3.2 ps at FF) through the channel views, slew, IR drop, clocks, DRC and
-LVS. Of our own checks, flat timing of the whole block misses setup at SS by
-2.8 ps on one request endpoint (the bank read passes at +2.4 ps), the
-comparison of the channel views with flat timing fails, and the hand-off
-check finds the top's output arcs up to 13 ps early. The RTL was frozen at
-commit d374837; the two changes since are listed in the plan ("RTL
-freeze").
+that the specification does not allow.
+
+The flow has moved on from the release at the top. Its ECO now puts a
+buffer beside every output pin whose driver stands far away, and a flat
+repair stage after the ECO times the top flat with its four routed
+channels and moves the top's cells on paths under 10 ps of setup slack to
+faster threshold voltages. Run top-23 (commit 126e65f) took release-1.0's
+routed top through both stages and finishing. On top-23 the top's sign-off
+is still open on mutants alone, with every other check passing (setup
++35.1 ps at SS and hold +3.7 ps at FF through the channel views), and flat
+timing, the clock report, the lanes, scan, the reset X-check and the
+hand-off check all pass. Only the comparison of the channel views with flat
+timing still fails. Top-23 was not built from an empty build folder (see
+`runs/closure.rst`). The RTL was frozen at commit d374837; the two changes
+since are listed in the plan ("RTL freeze").
 
 ## Targets
 
-Figures are from run release-1.0 (commit 3fb2b9b, channel and top built in
-one `make signoff`) unless the row says otherwise.
+Figures are from run top-23 (commit 126e65f: release-1.0's channel and
+routed top, then the top's ECO, flat repair and finishing) unless the row
+says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Cycles per pattern, sustained | at most 46,000 | 28,342 | sign-off bench figure `bench_pattern_cycles` |
-| Channel sign-off, both modes | SIGNOFF PASS | PASS, 27 checks; setup +55.4 ps, hold +4.9 ps | sign-off |
-| Top sign-off, both modes | SIGNOFF PASS | OPEN, 28 checks pass; open: mutants | sign-off |
+| Channel sign-off, both modes | SIGNOFF PASS | PASS, 27 checks; setup +55.4 ps, hold +4.9 ps (release-1.0) | sign-off |
+| Top sign-off, both modes | SIGNOFF PASS | OPEN, 28 checks pass (the lock, N/A in top-23's worktree, passed on top-22); open: mutants | sign-off |
 | Channel outline (goal) | at most 11,964 um2 | 11,963 um2 (99.792 x 119.88 um) | sign-off |
-| Top setup and hold (channels by their views) | slack at least 0 | setup +16.5 ps at SS, hold +3.2 ps at FF | sign-off |
-| Flat timing, top with four channels, SS and FF, both modes | slack at least 0 | setup -2.8 ps at SS (one request; bank read +2.4 ps), hold +7.1 ps at SS and +2.6 ps at FF; shift mode passes | `make flat-timing` |
-| `core_clk` insertion over the block | at most 595 ps | 550.4 ps at SS, 373.0 ps at FF | `make clock-report` |
-| `core_clk` skew over the block; inside a channel | 100 ps; 80 ps | 94.2 / 72.3 ps; 40.9 / 46.0 ps (SS / FF) | `make clock-report` |
+| Top setup and hold (channels by their views) | slack at least 0 | setup +35.1 ps at SS, hold +3.7 ps at FF | sign-off |
+| Flat timing, top with four channels, SS and FF, both modes | slack at least 0 | setup +10.6 ps at SS (bank read +13.9 ps, requests +10.6 ps), hold +7.2 ps at SS and +2.8 ps at FF; shift mode passes | `make flat-timing` |
+| `core_clk` insertion over the block | at most 595 ps | 550.6 ps at SS, 373.2 ps at FF | `make clock-report` |
+| `core_clk` skew over the block; inside a channel | 100 ps; 80 ps | 93.3 / 71.6 ps; 40.9 / 46.0 ps (SS / FF) | `make clock-report` |
 | `rx_clk` insertion | at most 350 ps | 313.0 ps at SS from the top's pins | `make clock-report` |
 | Lane data against its `rx_clk` at the capture flop | within 100 ps, SS and FF | worst of 40 lane edges -74.2 ps at SS, -50.5 ps at FF | `make lane-skew`, `doc/lane_skew.rst` |
 | Clock slew at register pins | at most 60 ps at TT | passes (sign-off clocks) | sign-off |
 | Slew, capacitance, fanout at SS | at most 320 ps, Liberty limits | no pin over a limit (sign-off electrical) | sign-off |
 | Static IR drop | at most 2% | top 1.47%, channel 0.39% (sign-off ir) | sign-off |
-| SLVT share at each level | at most 28% | channel 0.3%, top 6.1% of cells (final layouts) | `make utilization` |
-| Top global route overflow (R9) | none | 0 on every layer | flow log |
+| SLVT share at each level | at most 28% | channel 0.3%, top 6.6% of cells (final layouts) | `make utilization` |
+| Top global route overflow (R9) | none | 0 on every layer (release-1.0) | flow log |
 | DRC, LVS, routing | clean | clean at both levels | sign-off |
 | Reset X-check, scan shift | every output known; every chain shifts | 32 of 32; all 15 chains of the block and the channel's 3 shift | `make reset-xcheck`, `make scan-flush` |
 | Gate-level simulation | every run, every start | passes at both levels | sign-off |
 | Coverage on RTL | 90% lines and branches | 96.7% lines, 94.1% branches | sign-off coverage |
-| Channel utilization at RTL freeze | 58% | 56.2% placed | `make utilization` |
+| Channel utilization at RTL freeze | 58% | 56.2% placed (release-1.0) | `make utilization` |
 | Mutants | 26 of 30, 14 of 20 control | top 25 of 30 (open), control 17 of 20; channel passes | sign-off |
-| Hand-off views against the routed top | within 5 ps | input arcs 0.00 ps; output arcs up to 12.95 ps early (fails) | `make views` |
+| Hand-off views against the routed top | within 5 ps | input arcs within 0.01 ps; output arcs within 1.48 ps (release-1.0: 12.95 ps) | `make views` |
 
 ## Open items
 
@@ -68,31 +75,14 @@ short:
   survivors show only at inputs, clock rates or test settings outside the
   specification (plan, "Mutants that stay open"); three attempts at a test
   are listed.
-- Flat timing misses setup at SS by 2.8 ps on one request (channel 2 to
-  bank 1). The top's ECO repairs these paths through the channel views,
-  which read paths across a channel's edge 19.0 to 36.7 ps better than flat
-  timing at SS (`make view-compare` fails), because `write_timing_model`
-  characterizes each arc at no input slew while the top brings 100 to
-  140 ps of slew to the channel clock pins. Run top-18 put a buffer beside
-  each channel clock pin, which brought the request paths within 4.2 ps of
-  flat timing but left the bank read 36 to 67 ps optimistic, from the slew
-  at the channel's read-data pins, and it missed setup, so it was not
-  taken (`runs/closure.rst`). Run top-20 added a bound on that slew (the
-  channel views characterize their core_clk inputs at 40 ps and carry a
-  60 ps limit there): the bank read gained 29.6 ps in flat timing and 39
-  of the 40 worst setup pairs agreed with the views within 7.5 ps, but a
-  bank's select registers came 100 ps late on the register tree (clock
-  report fails), flat hold missed by 6.7 ps on a scan input port, and the
-  channels' output arcs read 16 to 24 ps optimistic for hold, so top-20
-  was not taken either. Run top-21 gave the SRAM row's registers buffers of
-  their own; the clock report then missed block skew at FF by 0.3 ps, and
-  flat timing got worse inside the top, so it was not taken.
-- The top's timing models give output arcs up to 12.95 ps earlier than the
-  routed design (`scan_out[13]` at SS), against the hand-off check's 5 ps,
-  because the model leaves out the wire between an output buffer and its
-  pin (`doc/integration.rst`, "Open items"). A buffer beside each such pin
-  passed the check on runs top-18 and top-20, but is not in the flow yet
-  (runs top-19 and top-20).
+- The channel views read the paths across a channel's edge 19 to 37 ps
+  better than flat timing at SS (`make view-compare` fails), because
+  `write_timing_model` characterizes each arc at an ideal input slew while
+  the top brings 100 to 140 ps of slew to the channel clock pins and more
+  to some read-data pins. Three runs that changed the slews themselves
+  (top-18, top-20, top-21) each broke another target and were not taken
+  (`runs/closure.rst`). The flat repair now closes these paths in flat
+  timing, but the views are unchanged, so the comparison still fails.
 
 The run records are in `runs/` (`runs/runs.rst` is the table,
 `runs/release-1.0.rst` the release run, and `runs/signoff.csv` holds the
@@ -132,6 +122,7 @@ make signoff      # layouts, the sign-off command on both levels and our own scr
 make views        # hand-off views under build/handoff/ and their own check
 make flat-timing-cts  # the top after its tree against the routed channel, flat
 make view-compare # channel views against flat timing, path by path
+make flat-repair-selftest  # the flat repair's swap step stops on a bad swap list
 make cases        # regenerate tests/cases from the model
 make unit-tests   # unit harnesses under tests/
 ```
