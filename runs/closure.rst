@@ -950,8 +950,8 @@ release-1.0 did, open on mutants alone:
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF OPEN bdd_top (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults
 
-Setup through the channel views rose from +16.5 to +32.7 ps at SS, since
-the swapped cells also lie on the views' worst paths. Hold stayed at
+Setup through the channel views rose from +16.5 to +32.7 ps at SS (the
+worst paths before and after were not compared one by one). Hold stayed at
 +3.2 ps at FF, and power at 198.19 mW. ``make view-compare`` fails as on
 release-1.0 (40 of 40 setup pairs at SS and 4 of 40 hold pairs at FF over
 10 ps), because the views are the same: the stage works around their error
