@@ -1049,3 +1049,13 @@ of release-1.0. It was not built from an empty build folder: its ECO
 started from release-1.0's routed database, which ``make`` rebuilds from
 the same inputs, so ``make signoff`` at this flow is expected to give the
 same layout, but that has not been run.
+
+To see whether ``make`` repeats top-23, the top was then built again from
+synthesis in an empty top build folder from a clone of commit 4bbdca9
+(``make channel-final`` and ``make layouts`` on 8 threads), with
+release-1.0's channel copied in. The ECO script's new lines made the
+channel's ECO stage run again; its database came out byte for byte equal to
+release-1.0's, so the channel's finishing stage and GDS were kept. The
+top's routed database, written as DEF, equals release-1.0's byte for byte,
+and the top's ECO read the same setup rounds as on top-23 (-2.6 ps, then
++9.9 ps at SS).
