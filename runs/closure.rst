@@ -1058,4 +1058,7 @@ channel's ECO stage run again; its database came out byte for byte equal to
 release-1.0's, so the channel's finishing stage and GDS were kept. The
 top's routed database, written as DEF, equals release-1.0's byte for byte,
 and the top's ECO read the same setup rounds as on top-23 (-2.6 ps, then
-+9.9 ps at SS).
++9.9 ps at SS). The flat repair chose the same 134 swaps, and the finished
+netlist equals top-23's line for line, its SPEF differs in the header's
+date and program lines alone, and its GDS has top-23's size and differs in
+the header's time stamp. The top's sign-off was not run again on it.

@@ -31,8 +31,10 @@ is still open on mutants alone, with every other check passing (setup
 +35.1 ps at SS and hold +3.7 ps at FF through the channel views), and flat
 timing, the clock report, the lanes, scan, the reset X-check and the
 hand-off check all pass. Only the comparison of the channel views with flat
-timing still fails. Top-23 was not built from an empty build folder (see
-`runs/closure.rst`). The RTL was frozen at commit d374837; the two changes
+timing still fails. The top of run top-23 was built again from synthesis in
+an empty top build folder, on release-1.0's channel, and came out with the
+same netlist, parasitics and GDS size; a full `make signoff` from an empty
+build folder has not been run at this flow (`runs/closure.rst`). The RTL was frozen at commit d374837; the two changes
 since are listed in the plan ("RTL freeze").
 
 ## Targets
