@@ -350,3 +350,14 @@ that the stage does not produce.
      - 0
      - 3,482 (sign-off)
      - `closure <closure.rst>`_
+   * - release-1.1
+     - both
+     - d1c2a6e; clean clone, empty build, ``make signoff THREADS=8``
+     - both levels from RTL to GDS, ECO, flat repair, sign-off, own checks, hand-off views
+     - +35.1 top, +55.4 channel (sign-off); flat +10.6
+     - 0.00
+     - +3.7 top, +4.9 channel (sign-off, FF); flat +2.8 at FF
+     - 0
+     - 0
+     - 3,482 top (sign-off)
+     - `release-1.1 <release-1.1.rst>`_

@@ -11,43 +11,38 @@ refinement of each peak to a quarter pixel, the APB registers and the 64-bit
 peak record port. The block is built in ASAP7 with OpenROAD-flow-scripts and
 our own Tcl hooks.
 
-![Top layout with the SRAM row, the crossbar band and the channel row, routing shown (run top-23)](runs/pictures/top_run23_final.png)
+![Top layout with the SRAM row, the crossbar band and the channel row, routing shown (run release-1.1)](runs/pictures/top_release-1.1_final.png)
 
-The block is **not signed off**. Release 1.0 is commit 3fb2b9b: `make
+The block is **not signed off**. Release 1.1 is commit d1c2a6e: `make
 signoff THREADS=8` from a clean clone into an empty build folder (run
-release-1.0, `runs/release-1.0.rst`) built both levels from RTL and printed
+release-1.1, `runs/release-1.1.rst`) built both levels from RTL and printed
 **SIGNOFF PASS** for `bdd_channel` and **SIGNOFF OPEN** for `bdd_top`. The
 top's one open sign-off item is mutants: 25 of 30 are caught against a bar
 of 26, and the five survivors differ only at inputs, rates or test settings
-that the specification does not allow.
+that the specification does not allow. Every other check of the top passes,
+the lock included, and so do our own checks of flat timing, the clock
+trees, the lanes, scan, the reset X-check, utilization and SLVT, and the
+hand-off views. Only the comparison of the channel views with flat timing
+still fails.
 
-The flow has moved on from the release at the top. Its ECO now puts a
-buffer beside every output pin whose driver stands far away, and a flat
-repair stage after the ECO times the top flat with its four routed
-channels and moves the top's cells on paths under 10 ps of setup slack to
-faster threshold voltages. Run top-23 (commit 126e65f) took release-1.0's
-routed top through both stages and finishing. On top-23 the top's sign-off
-is still open on mutants alone, with every other check passing (setup
-+35.1 ps at SS and hold +3.7 ps at FF through the channel views), and flat
-timing, the clock report, the lanes, scan, the reset X-check and the
-hand-off check all pass. Only the comparison of the channel views with flat
-timing still fails. The top of run top-23 was built again from synthesis in
-an empty top build folder, on release-1.0's channel, and came out with the
-same netlist, parasitics and GDS size; a full `make signoff` from an empty
-build folder has not been run at this flow (`runs/closure.rst`). The RTL was frozen at commit d374837; the two changes
-since are listed in the plan ("RTL freeze").
+Since release 1.0 (commit 3fb2b9b), the top's ECO puts a buffer beside
+every output pin whose driver stands far away, and a flat repair stage
+after the ECO times the top flat with its four routed channels and moves
+the top's cells on paths under 10 ps of setup slack to faster threshold
+voltages. The release's layouts equal those of run top-23, where these
+stages were first taken. The RTL was frozen at commit d374837; the two
+changes since are listed in the plan ("RTL freeze").
 
 ## Targets
 
-Figures are from run top-23 (commit 126e65f: release-1.0's channel and
-routed top, then the top's ECO, flat repair and finishing) unless the row
-says otherwise.
+Figures are from run release-1.1 (commit d1c2a6e, both levels built from
+RTL in an empty build folder).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Cycles per pattern, sustained | at most 46,000 | 28,342 | sign-off bench figure `bench_pattern_cycles` |
-| Channel sign-off, both modes | SIGNOFF PASS | PASS, 27 checks; setup +55.4 ps, hold +4.9 ps (release-1.0) | sign-off |
-| Top sign-off, both modes | SIGNOFF PASS | OPEN, 28 checks pass (the lock, N/A in top-23's worktree, passed on top-22); open: mutants | sign-off |
+| Channel sign-off, both modes | SIGNOFF PASS | PASS, 28 checks; setup +55.4 ps, hold +4.9 ps | sign-off |
+| Top sign-off, both modes | SIGNOFF PASS | OPEN, 29 checks pass; open: mutants | sign-off |
 | Channel outline (goal) | at most 11,964 um2 | 11,963 um2 (99.792 x 119.88 um) | sign-off |
 | Top setup and hold (channels by their views) | slack at least 0 | setup +35.1 ps at SS, hold +3.7 ps at FF | sign-off |
 | Flat timing, top with four channels, SS and FF, both modes | slack at least 0 | setup +10.6 ps at SS (bank read +13.9 ps, requests +10.6 ps), hold +7.2 ps at SS and +2.8 ps at FF; shift mode passes | `make flat-timing` |
@@ -59,7 +54,7 @@ says otherwise.
 | Slew, capacitance, fanout at SS | at most 320 ps, Liberty limits | no pin over a limit (sign-off electrical) | sign-off |
 | Static IR drop | at most 2% | top 1.47%, channel 0.39% (sign-off ir) | sign-off |
 | SLVT share at each level | at most 28% | channel 0.3%, top 6.6% of cells (final layouts) | `make utilization` |
-| Top global route overflow (R9) | none | 0 on every layer (release-1.0) | flow log |
+| Top global route overflow (R9) | none | 0 on every layer | flow log |
 | DRC, LVS, routing | clean | clean at both levels | sign-off |
 | Reset X-check, scan shift | every output known; every chain shifts | 32 of 32; all 15 chains of the block and the channel's 3 shift | `make reset-xcheck`, `make scan-flush` |
 | Gate-level simulation | every run, every start | passes at both levels | sign-off |
@@ -77,7 +72,7 @@ short:
   survivors show only at inputs, clock rates or test settings outside the
   specification (plan, "Mutants that stay open"); three attempts at a test
   are listed.
-- The channel views read the paths across a channel's edge 19 to 37 ps
+- The channel views read the paths across a channel's edge 19 to 52 ps
   better than flat timing at SS (`make view-compare` fails), because
   `write_timing_model` characterizes each arc at an ideal input slew while
   the top brings 100 to 140 ps of slew to the channel clock pins and more
@@ -87,7 +82,7 @@ short:
   timing, but the views are unchanged, so the comparison still fails.
 
 The run records are in `runs/` (`runs/runs.rst` is the table,
-`runs/release-1.0.rst` the release run, and `runs/signoff.csv` holds the
+`runs/release-1.1.rst` the release run, and `runs/signoff.csv` holds the
 sign-off command's recorded figures).
 
 ## Layout of the repository
@@ -131,4 +126,4 @@ make unit-tests   # unit harnesses under tests/
 
 Build products go to `build/`, which may be a link to a cache folder. Each
 flow stage is redone when the content of its inputs changes. `make signoff`
-from an empty build folder took 3 h 58 min on eight threads (release-1.0).
+from an empty build folder took 4 h 22 min on eight threads (release-1.1).
