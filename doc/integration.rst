@@ -6,18 +6,18 @@ the sensor receive PHY and the host link. It contains four hardened copies
 of ``bdd_channel`` and 16 ``fakeram_256x128`` macros. These notes are for
 the chip team that places it.
 
-The block is not signed off. Release 1.0 (commit 3fb2b9b, run release-1.0:
+The block is not signed off. Release 1.1 (commit d1c2a6e, run release-1.1:
 ``make signoff`` from a clean clone) signs the channel off (SIGNOFF PASS)
 and leaves the top SIGNOFF OPEN on its mutants alone; see "Open items".
 Each figure below names the run that made it: the outline, clock
-insertion, IR drop and power come from release-1.0, the suggested arrivals
+insertion, IR drop and power come from release-1.1, the suggested arrivals
 from top-15 and channel-13, and the pin positions and chains from run top-13
 and channel-11, whose pins and chains are the same.
 
 Outline and pins
 ----------------
 
-The outline is a rectangle of 440.64 x 308.88 um (release-1.0). The four
+The outline is a rectangle of 440.64 x 308.88 um (release-1.1). The four
 channels, 99.792 x 119.88 um each, stand in a row along the south edge,
 10.37 um apart, from y = 15.12 um to 135.0 um. The SRAM row lies along the
 north edge from y = 218.16 um to 302.16 um, with bank b above channel b,
@@ -112,7 +112,7 @@ on cells and nets, early and late, and 10% on the SRAMs, whose timing view
 is typical only.
 
 Insertion from the block's pin to the register clock pins, SRAM clock pins
-and the channels' registers included (release-1.0, extracted, no
+and the channels' registers included (release-1.1, extracted, no
 derate, ``make clock-report``):
 
 .. list-table::
@@ -123,19 +123,19 @@ derate, ``make clock-report``):
      - FF min, mean, max (ps)
      - Limit
    * - ``core_clk``
-     - 456.2, 511.9, 550.4
-     - 300.7, 341.8, 373.0
+     - 457.4, 512.7, 550.6
+     - 301.7, 342.5, 373.2
      - 595 ps, skew 100 ps
    * - ``pclk``
-     - 165.8, 173.8, 179.5
-     - 102.6, 111.4, 117.2
+     - 165.7, 173.9, 179.8
+     - 102.6, 111.5, 117.7
      -
    * - ``rx_clk0`` to ``rx_clk3``
      - lane table, below
      - lane table, below
      - 350 ps
 
-The ``core_clk`` figures meet their limits (94.2 ps of skew at SS, 72.3 ps
+The ``core_clk`` figures meet their limits (93.3 ps of skew at SS, 71.6 ps
 at FF). For balancing the chip's clock we suggest the mean register arrival that the port budgets
 count from: 486.8 ps at SS, 379.4 ps at TT and 319.0 ps at FF for
 ``core_clk``, and 168.9, 129.4 and 108.6 ps for ``pclk`` (top-15, sign-off
@@ -263,15 +263,15 @@ since the SRAM power comes from its typical-only model:
      - 1.47% (10.3 mV)
      - 1.14% (8.0 mV)
      - 2%
-     - release-1.0
+     - release-1.1
    * - each channel
      - 0.39% (2.7 mV)
      - 0.29% (2.1 mV)
      - 1%
-     - release-1.0
+     - release-1.1
 
 Power at the sustained workload (the testbench's back-to-back patterns, TT,
-``func``) is 198.2 mW for the whole block (release-1.0), of which 189.3 mW
+``func``) is 198.2 mW for the whole block (release-1.1), of which 189.3 mW
 is in the macros: the four channels at 19.38 mW each and the 16
 SRAMs. This figure is an estimate for the same reason.
 
@@ -391,7 +391,7 @@ Open items
   (25 of 30 caught against 26).
 - The timing models leave out the wire between each output's last cell
   and its pin. Every top output whose driver stood over 10 um from its pin
-  now has a buffer beside it, and the output arcs of run top-23's models
+  now has a buffer beside it, and the output arcs of release-1.1's models
   lie within 1.48 ps of the routed design (release-1.0: up to 12.95 ps
   early at SS on ``scan_out[13]``).
 - A model gives one delay for each output arc, the latest. The earliest
