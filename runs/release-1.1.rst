@@ -29,7 +29,13 @@ Sign-off
    SIGNOFF PASS bdd_channel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF OPEN bdd_top (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults
 
-The lock now passes at both levels. The
+The ``--record`` runs on the same build gave the same verdicts, with
+``record`` not applicable since they wrote the figures
+(``SIGNOFF PASS bdd_channel: 27 passed``, ``SIGNOFF OPEN bdd_top: 28
+passed; open: mutants``); against the figures recorded before (channel-14,
+top-17) the top's setup slack moved from 16.5 to 35.1 ps and its hold slack
+from 3.2 to 3.7 ps, and the channel's figures are unchanged. The lock now
+passes at both levels. The
 channel's figures equal release-1.0's (setup +55.4 ps, hold +4.9 ps,
 19.38 mW). The top's equal top-23's: setup +35.1 ps at SS and hold +3.7
 ps at FF through the channel views, 198.2 mW, 689,920 um of wire. The

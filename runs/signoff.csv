@@ -14,16 +14,16 @@ bdd_channel,synth_cells,48062
 bdd_channel,timed_endpoints,27960
 bdd_channel,wire_length_um,208318
 bdd_top,bench_pattern_cycles,28342
-bdd_top,cell_area_um2,3481.44
+bdd_top,cell_area_um2,3481.79
 bdd_top,core_area_um2,134491
 bdd_top,die_area_um2,136105
 bdd_top,excepted_endpoints,1124
 bdd_top,exceptions,50
-bdd_top,hold_slack_ns,0.003225
+bdd_top,hold_slack_ns,0.003658
 bdd_top,max_delays_ns,13.443
 bdd_top,period_ns,0.943
-bdd_top,power_mw,198.189
-bdd_top,setup_slack_ns,0.016493
+bdd_top,power_mw,198.198
+bdd_top,setup_slack_ns,0.035107
 bdd_top,synth_cells,19531
 bdd_top,timed_endpoints,17204
-bdd_top,wire_length_um,689926
+bdd_top,wire_length_um,689922
