@@ -34,6 +34,20 @@ unit-tests:
 	bash tests/top_ctrl/run.sh
 	bash tests/top_mem/run.sh
 	bash tests/channel/run.sh
+	bash tests/link_fifo/run.sh
+
+# LINK FIFO AT THE LOWEST CORE RATE
+# The slow_core run with a probe on every link FIFO: occupancy between the
+# pointer round trip and the bound, and no binned point lost.
+LINK_FIFO_PERIOD ?= 2.222
+
+.PHONY: link-fifo link-fifo-selftest
+
+link-fifo:
+	OUT=build/link_fifo bash tests/link_fifo/run.sh $(LINK_FIFO_PERIOD) 3 7
+
+link-fifo-selftest:
+	OUT=build/link_fifo bash tests/link_fifo/selftest.sh
 
 # SIGN-OFF
 bench:
@@ -89,6 +103,7 @@ signoff:
 	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step utilization $(MAKE) --no-print-directory utilization \
 	  UTILIZATION_CHANNEL=build/bdd_channel/place.odb UTILIZATION_TOP=
 	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step slvt $(MAKE) --no-print-directory utilization UTILIZATION_MAX=0.99
+	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step link-fifo $(MAKE) --no-print-directory link-fifo
 	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_summary
 
 # HAND-OFF VIEWS

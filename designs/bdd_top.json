@@ -113,8 +113,8 @@
       "+test=link_errors",
       "+test=offsets",
       "+test=template_regs",
-      "+test=rank",
-      "+test=lowthr",
+      "+test=rank_lowthr",
+      "+test=slow_core +core_period_ns=2.222",
       "+test=backpressure",
       "+test=boundary_lowdose_empty",
       "+test=fullscale"

@@ -23,6 +23,8 @@ module bdd_tb;
   localparam integer EXPECTED_WORDS      = 2048;
   localparam integer GROUPS         = 1024;
   localparam integer APB_WAIT_LIMIT = 400;
+  localparam integer START_CYCLES   = 9800;   // restart window and tag latency, core_clk cycles
+  localparam integer FASTEST_HALF_PS = 1248;  // link 2
 
   localparam integer KIND_DONE   = 1;  // must give records
   localparam integer KIND_DROP   = 2;  // must give none
@@ -214,7 +216,7 @@ module bdd_tb;
   initial begin : core_clock
     real period;
     core_clk = 0;
-    if (!$value$plusargs("period_ns=%f", period))
+    if (!$value$plusargs("core_period_ns=%f", period) && !$value$plusargs("period_ns=%f", period))
       period = 0.943;
     core_period_ps = $rtoi(period * 1000.0 + 0.5);
     core_high_ns = (core_period_ps / 2) / 1000.0;
@@ -1036,23 +1038,40 @@ module bdd_tb;
   // ------------------------------------------------------------------
 
   // Every frame of one case, each sent once the previous pattern is under way
-  task automatic run_plain(input string name);
-    integer frames;
+  task automatic play_case(input integer slot);
+    integer base;
     integer index;
     begin
-      load_case(0, name);
-      frames = case_frames[0];
-      startup(1.0);
-      first_frame(0, case_threshold(0), 0);
-      for (index = 1; index < frames; index = index + 1) begin
-        wait_patterns(index - 1, 200.0);
+      base = patterns_seen;
+      first_frame(slot, case_threshold(slot), 0);
+      for (index = 1; index < case_frames[slot]; index = index + 1) begin
+        wait_patterns(base + index - 1, 200.0);
         #(200);
-        send_group(0, index, KIND_DONE);
+        send_group(slot, index, KIND_DONE);
       end
-      wait_patterns(frames, 200.0);
+      wait_patterns(base + case_frames[slot], 200.0);
       check_cycles_register;
       check_accounting(20.0);
       halt;
+    end
+  endtask
+
+  task automatic run_plain(input string name);
+    begin
+      load_case(0, name);
+      startup(1.0);
+      play_case(0);
+    end
+  endtask
+
+  // Two cases in one run: the second loads its template while halted
+  task automatic run_plain_pair(input string first, input string second);
+    begin
+      load_case(0, first);
+      load_case(1, second);
+      startup(1.0);
+      play_case(0);
+      play_case(1);
     end
   endtask
 
@@ -1120,6 +1139,75 @@ module bdd_tb;
         fail($sformatf("DROPS %0d with FRAMES %0d and PATTERNS %0d", drops, frames, data));
       ok($sformatf("FRAMES %0d, DROPS %0d, PATTERNS %0d", frames, drops, data));
       open_at_end = 1;
+    end
+  endtask
+
+  // Back-to-back frames below the top core rate: each link's starts are
+  // spaced by the shortest interval that the frame groups allow at this
+  // period, timed on the fastest link clock
+  task automatic run_slow_core;
+    integer patterns;
+    integer group;
+    integer kept;
+    integer dropped;
+    integer longest;
+    integer drop_bound;
+    reg [31:0] frames;
+    reg [31:0] drops;
+    begin
+      patterns = 3;
+      load_case(0, "workload");
+      startup(10.0);
+      set_skews(($urandom % 40000) / 1000.0, ($urandom % 40000) / 1000.0, ($urandom % 40000) / 1000.0, ($urandom % 40000) / 1000.0);
+      link_gap = (START_CYCLES * core_period_ps + 2 * FASTEST_HALF_PS - 1) / (2 * FASTEST_HALF_PS) - PIXELS;
+      if (link_gap < 24)
+        link_gap = 24;
+      $display("core period %0d ps, frames start every %0d link cycles", core_period_ps, PIXELS + link_gap);
+      first_frame(0, case_threshold(0), 0);
+
+      stream_slot = 0;
+      stream_opened = 1;
+      stream_end = 1 << 30;
+      fork
+        stream_link(0);
+        stream_link(1);
+        stream_link(2);
+        stream_link(3);
+        begin
+          wait_patterns(patterns, 1000.0);
+          stream_end = stream_opened;
+        end
+      join
+
+      // every group is processed or dropped once the streams stop
+      check_accounting(300.0);
+      reg_read(FRAMES, frames);
+      reg_read(DROPS, drops);
+      if (frames != group_count)
+        fail($sformatf("FRAMES %0d for %0d sensor frames sent on every link", frames, group_count));
+
+      // A pattern holds its frame set and a work set, and the third set
+      // takes the next group, so a run of drops lasts at most one pattern.
+      drop_bound = PATTERN_LIMIT / START_CYCLES;
+      kept = 0;
+      dropped = 0;
+      longest = 0;
+      for (group = 0; group < group_count; group = group + 1) begin
+        if (group_seen[group]) begin
+          kept = kept + 1;
+          dropped = 0;
+        end else begin
+          dropped = dropped + 1;
+          if (dropped > longest)
+            longest = dropped;
+        end
+      end
+      if (drops != group_count - kept)
+        fail($sformatf("DROPS %0d, but %0d of %0d groups gave no records", drops, group_count - kept, group_count));
+      if (longest > drop_bound)
+        fail($sformatf("%0d groups dropped in a row, at most %0d fit in one pattern", longest, drop_bound));
+      ok($sformatf("%0d groups, %0d processed, DROPS %0d, at most %0d dropped in a row", group_count, kept, drops, longest));
+      halt;
     end
   endtask
 
@@ -1841,6 +1929,10 @@ module bdd_tb;
 
     if (test_name == "basic" || test_name == "offsets" || test_name == "rank" || test_name == "lowthr" || test_name == "fullscale")
       run_plain(test_name);
+    else if (test_name == "rank_lowthr")
+      run_plain_pair("rank", "lowthr");
+    else if (test_name == "slow_core")
+      run_slow_core;
     else if (test_name == "workload")
       run_workload;
     else if (test_name == "resets_alone")
