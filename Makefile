@@ -49,6 +49,21 @@ link-fifo:
 link-fifo-selftest:
 	OUT=build/link_fifo bash tests/link_fifo/selftest.sh
 
+# CHANNEL GAPS AND ROUTING LAYERS
+# Plain channels between partitions at most 12 um, channel wires up to M6
+# and the top's signal and clock wires up to M7, on the final layouts.
+LAYOUT_FACTS_CHANNEL ?= build/bdd_channel/results/6_final.odb
+LAYOUT_FACTS_TOP ?= build/bdd_top/results/6_final.odb
+
+.PHONY: layout-facts layout-facts-selftest
+
+layout-facts:
+	bash scripts/layout_facts/run.sh --gap 12 --channel-layer M6 --top-layer M7 \
+	  $(LAYOUT_FACTS_CHANNEL) $(LAYOUT_FACTS_TOP)
+
+layout-facts-selftest:
+	CHANNEL_DB=$(LAYOUT_FACTS_CHANNEL) TOP_DB=$(LAYOUT_FACTS_TOP) bash scripts/layout_facts/selftest.sh
+
 # SIGN-OFF
 bench:
 	$(SIGNOFF) run signoff/bdd_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
@@ -104,6 +119,7 @@ signoff:
 	  UTILIZATION_CHANNEL=build/bdd_channel/place.odb UTILIZATION_TOP=
 	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step slvt $(MAKE) --no-print-directory utilization UTILIZATION_MAX=0.99
 	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step link-fifo $(MAKE) --no-print-directory link-fifo
+	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step layout-facts $(MAKE) --no-print-directory layout-facts
 	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_summary
 
 # HAND-OFF VIEWS

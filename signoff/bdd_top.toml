@@ -213,4 +213,4 @@ reason = "The array clock opens only for reset, clear or insert_valid, so the ar
 [[coverage.exclude]]
 module = "bdd_rx_bin"
 text = ["end_pending_q ? end_good_q", "point_valid_q & ~(send_point & ~fifo_full)", "if (~end_pending_q)"]
-reason = "These arms act only while the link FIFO is full. The link pushes at most one binned point per two rx_clk cycles and the core side pops it within a few core_clk cycles, since capture words get a stall slot within eight cycles, so at the specified clock rates no more than two of its eight entries are used."
+reason = "These arms act only while the link FIFO is full. Over the specified core_clk range of 450 MHz to 1.06 GHz the writer counts at most seven of the eight entries in use (plan, Core clock range), and the testbench reaches three."

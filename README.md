@@ -56,10 +56,12 @@ RTL in an empty build folder).
 | SLVT share at each level | at most 28% | channel 0.3%, top 6.6% of cells (final layouts) | `make utilization` |
 | Top global route overflow (R9) | none | 0 on every layer | flow log |
 | DRC, LVS, routing | clean | clean at both levels | sign-off |
+| Routing layers | at most M6 in the channel, M7 at the top | channel M6 for every wire, top M7 for signal and clock wires and M9 for its supply straps (release-1.1) | `scripts/layout_facts/run.sh` |
 | Reset X-check, scan shift | every output known; every chain shifts | 32 of 32; all 15 chains of the block and the channel's 3 shift | `make reset-xcheck`, `make scan-flush` |
 | Gate-level simulation | every run, every start | passes at both levels | sign-off |
 | Coverage on RTL | 90% lines and branches | 96.7% lines, 94.1% branches | sign-off coverage |
-| Channel utilization at RTL freeze | 58% | 56.2% placed (release-1.0) | `make utilization` |
+| Channel utilization at RTL freeze | 58% | 58% by the outline's derivation (plan, "RTL freeze"), 56.2% placed (release-1.1) | `make utilization` |
+| Plain channels between partitions | at most 12 um | widest 10.368 um between channels and between banks, narrowest 0.912 um between the back-to-back SRAMs of a bank (release-1.1) | `scripts/layout_facts/run.sh` |
 | Mutants | 26 of 30, 14 of 20 control | top 25 of 30 (open), control 17 of 20; channel passes | sign-off |
 | Hand-off views against the routed top | within 5 ps | input arcs within 0.01 ps; output arcs within 1.48 ps (release-1.0: 12.95 ps) | `make views` |
 
