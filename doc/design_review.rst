@@ -51,7 +51,7 @@ First review
      - medium
      - Rank, order and value are the sorter's map value at the integer
        peak; only the position is refined.
-     - ``rank``
+     - ``rank_lowthr`` (its first case)
    * - R5
      - A reset of one link domain alone corrupts the Gray pointers or
        re-reads stale entries of the link FIFO.
@@ -74,7 +74,7 @@ First review
      - medium
      - ``cand_`` with valid and ready, NMS waits in its own channel, NMS and
        sort budgeted at 1,100 cycles.
-     - ``lowthr``; ``tests/nms_refine``
+     - ``rank_lowthr`` (its second case); ``tests/nms_refine``
    * - R8
      - Eight RVT gates after the macro miss the one-cycle bank read at SS by
        up to 120 ps.

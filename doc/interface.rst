@@ -41,7 +41,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.06 GHz
+     - core clock, 450 MHz to 1.06 GHz
    * - ``core_rst_n``
      - in
      - 1
@@ -138,6 +138,28 @@ dropped, and counted once in DROPS, when no frame set is free at its first
 start, when a link misses it, restarts within it, ends it bad, or is reset
 during it, or when it is not complete 16,384 ``core_clk`` cycles after its
 first start.
+
+Core clock range
+----------------
+
+``core_clk`` may run at any rate from 450 MHz up to 1.06 GHz, and the
+timing of the ports is met at 1.06 GHz. Below 1.06 GHz:
+
+- A pattern takes the same number of ``core_clk`` cycles, so the pattern
+  rate falls with the clock (28,342 cycles in the workload run of
+  release-1.1, 63 us at 450 MHz).
+- The group time-out stays 16,384 ``core_clk`` cycles and is longer in
+  time (36.4 us at 450 MHz).
+- A group that finds no frame set free at its first start is dropped and
+  counted in DROPS, as at the full rate.
+- A link's frames must start at least 9,800 ``core_clk`` cycles apart.
+  Frames can follow each other with one idle cycle between them down to
+  957 MHz, and at 450 MHz the starts of one link must be at least 21.8 us
+  apart. A start that comes sooner is taken as a restart and its frame is
+  lost without a frame number.
+
+Every link delivers its frames intact over this range: the link FIFO never
+holds more than seven of its eight entries.
 
 Peak records
 ------------

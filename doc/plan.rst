@@ -518,6 +518,125 @@ group until its end tag. The channel writes a tile word only while its
 ``seq_cap_en`` is high; the verdict of the end tag also requires that all
 256 tile words of the quadrant were written.
 
+Core clock range
+----------------
+
+The chip PLL can run ``core_clk`` below 1.06 GHz, for a lower speed grade,
+at bring-up or with a sensor at a lower frame rate. Every count in the core
+is in ``core_clk`` cycles, so a pattern takes the same number of cycles and
+the pattern rate falls with the clock. Two things set the lowest rate: the
+link FIFO must take a row burst without losing a point, and the frame-group
+windows must still tell a new frame from a restart.
+
+Link FIFO
+~~~~~~~~~
+
+The figures below are for ``rx_clk`` at 400 MHz (2.5 ns).
+
+- A link pushes binned points only during the second sensor row of each
+  binned row, one every two ``rx_clk`` cycles (5 ns), 32 in 160 ns. Every
+  second binned row makes tile words, one from every second point, so a
+  channel makes 16 words in 160 ns and then none for 480 ns.
+- A push is seen by the reader 2 to 3 ``core_clk`` cycles later (the write
+  pointer's synchronizer), loaded into the output register in the next
+  cycle, and the freed entry is seen by the writer 2 to 3 ``rx_clk`` cycles
+  after the load. Without a stall an entry is therefore in use, as the
+  writer counts it, for 3 T + 5 ns to 4 T + 7.5 ns, with T the
+  ``core_clk`` period.
+- The tile writer pops every cycle except a word-making point while its
+  four-word queue is full (and an end tag until the queue is empty).
+- A word is written only in a hold cycle in which its bank is the channel's
+  capture slot, and hold cycles never come in two consecutive cycles. The
+  next word of a row lies in the next bank, whose slot is the next cycle,
+  so with the queue full a channel writes one word every 5 cycles.
+- The head word's first slot comes within 6 cycles (the request is raised
+  three cycles ahead, and the slot rotates over four). Each of the three
+  other channels can take the cycle before that slot once, after which its
+  next word shares the slot, so a head word waits at most W = 18 cycles.
+
+The first word of a row can wait W T, and the rest follow one every 5 T.
+At the end of the row's 160 ns, B = 16 - (160 ns - W T) / 5 T words are
+still unwritten. The queue holds four of them, and each word beyond that
+holds two FIFO entries (its own point and the one before it). The writer
+then counts at most floor((4 T + 7.5 ns) / 5 ns) + 1 entries for the
+pointer round trip, plus 2 (B - 4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk``
+     - W T (ns)
+     - B (words)
+     - round trip (entries)
+     - bound (entries)
+   * - 1.06 GHz
+     - 17.0
+     - 0
+     - 3
+     - 3
+   * - 450 MHz
+     - 40.0
+     - 5.2
+     - 4
+     - 7 (6.4)
+   * - 440 MHz
+     - 40.9
+     - 5.5
+     - 4
+     - 8 (7.0)
+   * - 400 MHz
+     - 45.0
+     - 6.8
+     - 4
+     - 10 (9.6)
+
+At 1.06 GHz the queue is never full for long (B is below four). We set the
+lowest ``core_clk`` rate at 450 MHz, the lowest in steps of 10 MHz at which
+the bound leaves one of the eight entries free. From below, the pointer
+round trip alone fills at least floor((3 T + 5 ns) / 5 ns) + 1 entries at
+the third push of every burst, 3 at 450 MHz and 2 at 1.06 GHz.
+
+Frame groups
+~~~~~~~~~~~~
+
+The frame-group windows are counted in ``core_clk`` cycles and grow in time
+as the clock slows.
+
+- A start within 9,728 cycles of a link's last accepted start is a restart,
+  which opens nothing, so a frame sent that early is lost without a frame
+  number. A link's frames must therefore start at least 9,800 cycles apart
+  (the window, plus 72 cycles for the tag's latency through the FIFO). At
+  1.06 GHz that is 9.24 us, less than any frame of 4,096 pixels and one
+  idle cycle (10.24 us), and frames can follow each other down to 957 MHz.
+  At 450 MHz the frames of a link must start at least 21.8 us apart.
+- The join window (5,300 cycles, 11.8 us at 450 MHz) only widens, and the
+  time-out (16,384 cycles, 36.4 us at 450 MHz) still exceeds a frame and
+  the links' skew.
+
+Groups that find no frame set free are dropped and counted in DROPS, as at
+the full rate. The status copy to ``pclk`` keeps its lag below 100 ns, since
+its handshake counts mostly ``pclk`` cycles.
+
+Measured
+~~~~~~~~
+
+The testbench's ``slow_core`` run drives ``core_clk`` at 450 MHz
+(``+core_period_ns=2.222``), sends the workload frames back to back on all
+four links at the shortest start interval above (8,725 ``rx_clk`` cycles
+of the fastest link), and checks every record, FRAMES, DROPS and the
+longest run of dropped groups. It gave 12 groups, 5 patterns and DROPS 7,
+with at most 2 groups dropped in a row. ``make link-fifo`` runs it again
+with a probe in every link FIFO and requires each FIFO to reach 3 entries
+and stay at 7 or fewer, with no point lost. It saw 3 entries in every FIFO,
+the queue at four words and a head word waiting at most 9 cycles.
+
+The harness's bench, run at other periods with seeds 1 to 3, shows how far
+the bound lies from the RTL. The most entries seen were 5 at 400 MHz
+(2.5 ns), 7 at 370 MHz (2.7 ns) and 8 at 357 MHz (2.8 ns), and at 345 MHz
+(2.9 ns) one seed lost points on two links. The bound is conservative
+because the longest head-word wait (18 cycles, 12 seen) and a full queue
+seldom meet in one row.
+
 Schedule and cycle budget
 -------------------------
 
@@ -608,6 +727,9 @@ Bank ``b`` sits above channel ``b``. Each bank is two facing pairs of macros
 
 - The channel outline follows from its placed cell area at 58%
   utilization. The plain channels between partitions are at most 12 um wide.
+  A gap that no macro pins face is a plain channel (between channels,
+  between banks and between the back-to-back SRAMs of a bank). The pairs'
+  16 um pin gaps and the band hold logic and are not held to this width.
 - The band height is set by its cut count: the wires crossing any vertical
   cut use at most 60% of the M4 and M6 tracks after the router's derate. The
   512 bank read trunks run on M6 over the SRAM row (macros block M1 to M4).
@@ -632,6 +754,105 @@ Bank ``b`` sits above channel ``b``. Each bank is two facing pairs of macros
   straps stopped short of the rail at the keep-out's edge, which was then
   fed only from the gaps between the channels (4.31% of VSS drop on
   top-15).
+
+Channel floorplan
+~~~~~~~~~~~~~~~~~
+
+The channel's floorplan fixes its outline, its pins and the capture flops,
+which stand on the rows above their lanes' pins. Placement arranges the
+other units along the data flow, from the link pins in the middle of the
+south edge to the bank and sequencer pins along the north edge. The
+binning, the FIFO and the tile writer climb the west edge towards the
+write port. The port registers and the control lie under the north edge.
+The two butterflies fill the south half, and the AGU, the hybrid unit, NMS
+and the refinement lie between them and the port registers.
+
+.. figure:: ../runs/pictures/channel_release-1.1_units.png
+   :width: 640
+
+   The channel of run release-1.1 with its standard cells coloured by unit
+   and its signal pins in black. Read it with the data flow: the link
+   enters at the pins in the middle of the south edge and climbs the west
+   edge through the FIFO and the tile writer to the port registers under the
+   bank pins, and the butterflies, AGU, hybrid unit, NMS and refinement
+   work between the port registers and the south edge.
+
+The picture is drawn by ``PICTURE_UNITS=1 bash scripts/picture/run.sh
+build/bdd_channel/results/6_final.odb
+runs/pictures/channel_release-1.1_units.png``, which also prints the table
+below. The table is measured on the final channel of run release-1.1.
+Taps, fill and decaps are left out, and the hold buffers, the clock tree
+and the port and repair buffers that the flow adds at the channel's own
+level are counted apart from the units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um2)
+     - Share of cell area
+   * - link capture, bin, FIFO
+     - 1,659
+     - 283.8
+     - 4.1%
+   * - tile writer
+     - 1,945
+     - 309.7
+     - 4.4%
+   * - butterfly 0
+     - 8,635
+     - 1,238.9
+     - 17.7%
+   * - butterfly 1
+     - 8,632
+     - 1,237.0
+     - 17.7%
+   * - AGU
+     - 4,486
+     - 556.1
+     - 7.9%
+   * - hybrid
+     - 3,212
+     - 493.3
+     - 7.0%
+   * - NMS
+     - 5,043
+     - 747.4
+     - 10.7%
+   * - refinement
+     - 7,922
+     - 1,099.0
+     - 15.7%
+   * - port registers
+     - 414
+     - 150.9
+     - 2.2%
+   * - channel control
+     - 2,596
+     - 281.5
+     - 4.0%
+   * - clock tree
+     - 814
+     - 250.0
+     - 3.6%
+   * - hold buffers
+     - 3,834
+     - 279.5
+     - 4.0%
+   * - port and repair buffers
+     - 892
+     - 75.5
+     - 1.1%
+   * - total
+     - 50,084
+     - 7,002.6
+     - 100.0%
+
+The port registers are the bank request, write and read data registers
+and the skid register of ``bdd_channel_ctrl`` (``read_*``, ``port_*``,
+``data_*``, ``skid_*`` and ``issued_q``). Its other cells count as channel
+control.
 
 Clocking
 --------
