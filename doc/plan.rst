@@ -1107,18 +1107,23 @@ of them changes a port under inputs that this document allows:
      - the operation fields only change at a start
    * - bit 1 of the link FIFO read pointer seen in ``rx_clk``
      - it shows only when the writer sees five of the eight entries in use
-       with the read pointer at 7
+       with the read pointer at 7, and over the specified ``core_clk``
+       range the testbench reaches three
 
-The link pushes at most one binned point every two ``rx_clk`` cycles and
-the core side takes each entry within a few ``core_clk`` cycles, so at the
-specified clock rates the link FIFO never fills beyond half. Only a
-``core_clk`` far below its specified rate, or stopped while a link is
-sending, would show the last mutant, and neither is a specified condition.
-A copy of the testbench that recorded the writer's view of every link
+The link pushes at most one binned point every two ``rx_clk`` cycles. At
+1.06 GHz the core side takes each entry within a few ``core_clk`` cycles,
+and a copy of the testbench that recorded the writer's view of every link
 FIFO over the basic, workload, reset, back-pressure, link-error and
 template runs saw at most two entries in use (three in the link-error
-run) outside reset. The read side stalls only while the tile writer's
-four-word queue is full, and that queue held at most two words in those
-runs. A reset does not help either: in every order the read side leaves
+run) outside reset. The ``slow_core`` run covers the other end of the
+specified range: at 450 MHz, with frames back to back, every FIFO reaches
+three entries (``make link-fifo``). The five entries that the last mutant
+needs appear only below the range (five at 400 MHz in the same harness)
+or with ``core_clk`` stopped while a link sends. The lowest rate was set
+by the bound in "Core clock range", not by this mutant, and the mutants
+run again with the ``slow_core`` run in the testbench left the same five
+survivors. The read side stalls only while the tile writer's
+four-word queue is full. That queue held at most two words in the runs at
+1.06 GHz and fills to four at 450 MHz, which the bound allows for. A reset does not help either: in every order the read side leaves
 reset first, and the pointer synchronizers settle to 0 within the
 specified reset lengths.
