@@ -9,10 +9,9 @@ the chip team that places it.
 The block is not signed off. Release 1.1 (commit d1c2a6e, run release-1.1:
 ``make signoff`` from a clean clone) signs the channel off (SIGNOFF PASS)
 and leaves the top SIGNOFF OPEN on its mutants alone; see "Open items".
-Each figure below names the run that made it: the outline, clock
-insertion, IR drop and power come from release-1.1, the suggested arrivals
-from top-15 and channel-13, and the pin positions and chains from run top-13
-and channel-11, whose pins and chains are the same.
+Each figure below names the run that made it. The figures of the block as
+delivered all come from the layouts of release-1.1, and a few earlier runs
+are quoted where they show the cause of a note.
 
 Outline and pins
 ----------------
@@ -28,7 +27,7 @@ north edge. VDD and VSS are pins on the M9 straps, which run north to south
 over the whole block.
 
 The south edge holds the four links in the receive PHY's order and the peak
-port between them. Positions are pin centres from the west edge (top-13):
+port between them. Positions are pin centres from the west edge (release-1.1):
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +53,7 @@ the gap between channels 1 and 2, and group B on the gap between channels 2
 and 3. Links 1 and 2 therefore run past a neighbouring channel inside the
 block.
 
-The north edge holds, west to east (top-13):
+The north edge holds, west to east (release-1.1):
 
 .. list-table::
    :header-rows: 1
@@ -137,25 +136,25 @@ derate, ``make clock-report``):
 
 The ``core_clk`` figures meet their limits (93.3 ps of skew at SS, 71.6 ps
 at FF). For balancing the chip's clock we suggest the mean register arrival that the port budgets
-count from: 486.8 ps at SS, 379.4 ps at TT and 319.0 ps at FF for
-``core_clk``, and 168.9, 129.4 and 108.6 ps for ``pclk`` (top-15, sign-off
-figures). The chip registers that talk to the peak port and to APB should
+count from: 490.3 ps at SS, 381.4 ps at TT and 320.3 ps at FF for
+``core_clk``, and 170.1, 130.3 and 109.1 ps for ``pclk`` (release-1.1,
+sign-off figures). The chip registers that talk to the peak port and to APB should
 be clocked that much after the block's clock pin. The timing models also
 carry ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin,
 but for ``core_clk`` these count the channels' clock pins as sinks
-(286 to 636 ps at SS, top-13), so they understate the spread of the
+(219 to 601 ps at SS, release-1.1), so they understate the spread of the
 registers behind them.
 
 The forwarded clocks need matching upstream. Each link's lanes and its
 ``rx_clk`` must arrive at the block's pins with the data valid from 450 ps
 before to 450 ps after every edge, as the requirements state. Inside the
 block every lane reaches its capture flop within the 100 ps lane budget,
-with 11.7 ps to spare at worst (``rx_data2[3]`` on the falling edge at SS,
-top-13 with channel-11; the Lane skew table gives all 40). Seen from the
-pins, the timing models ask for the data from 22.1 ps before to 86.3 ps
-after each edge at SS, and from 9.2 ps before to 59.9 ps after at FF
-(top-13), so the PHY and the package together may add up to 363 ps of lane
-to clock skew on the hold side and 427 ps on the setup side before the
+with 25.8 ps to spare at worst (``rx_data1[0]`` on the falling edge at SS,
+release-1.1; the Lane skew table gives all 40). Seen from the
+pins, the timing models ask for the data from 24.5 ps before to 76.7 ps
+after each edge at SS, and from 8.7 ps before to 52.7 ps after at FF
+(release-1.1), so the PHY and the package together may add up to 373 ps of
+lane to clock skew on the hold side and 425 ps on the setup side before the
 450 ps window is used up.
 
 Port budgets
@@ -206,10 +205,10 @@ clock arrival at the block's registers. The lanes count from the pin.
      - bounded by 10 ns
 
 The hand-off constraints give the same budgets at the block's pins for each
-mode and corner. For example, at SS in ``func`` (top-13), ``pk_ready`` has
-an input delay of 558.2 ps min and 1,061.5 ps max from ``core_clk`` at the
-pin, and ``pk_valid`` an output delay of -558.2 ps min and -166.5 ps max.
-At FF the same figures are 347.9, 825.0, -347.9 and 70.0 ps.
+mode and corner. For example, at SS in ``func`` (release-1.1), ``pk_ready``
+has an input delay of 454.2 ps min and 951.3 ps max from ``core_clk`` at the
+pin, and ``pk_valid`` an output delay of -454.2 ps min and -56.3 ps max.
+At FF the same figures are 298.4, 767.3, -298.4 and 127.7 ps.
 
 Resets
 ------
@@ -292,30 +291,30 @@ functional use. There are 15 chains:
    * - ``[3c]``, c = 0 to 3
      - channel c, first ``core_clk`` chain
      - ``core_clk``
-     - 3,188 (channel-11)
+     - 3,188 (release-1.1)
    * - ``[3c+1]``
      - channel c, second ``core_clk`` chain
      - ``core_clk``
-     - 3,185 (channel-11)
+     - 3,185 (release-1.1)
    * - ``[3c+2]``
      - channel c, link chain, falling-edge flops first
      - ``rx_clkc``
-     - 494 (channel-11)
+     - 494 (release-1.1)
    * - ``[12]``
      - top, first ``core_clk`` chain
      - ``core_clk``
-     - 1,150 (top-13)
+     - 1,150 (release-1.1)
    * - ``[13]``
      - top, second ``core_clk`` chain
      - ``core_clk``
-     - 1,145 (top-13)
+     - 1,145 (release-1.1)
    * - ``[14]``
      - top, APB chain
      - ``pclk``
-     - 457 (top-13)
+     - 457 (release-1.1)
 
 The longest chain takes 31.9 us to load at 10 ns. A shift simulation of all
-chains passed on the final netlists of channel-11 and top-13.
+chains passed on the final netlists of release-1.1.
 
 Views
 -----
@@ -356,9 +355,9 @@ The corners are the kit's SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT
 - Each arc is characterized at an ideal slew on the input pin, and the
   models' tables have no input-slew index. A slew at a pin makes the paths
   behind it later than the model says. Inside the block the channel views
-  read setup across a channel's edge 21.6 to 32.4 ps better than flat
-  timing at SS (top-16), with 100 to 140 ps of slew at the channel clock
-  pins (``runs/views-against-flat.rst``), so the chip should bring
+  read setup across a channel's edge 19.3 to 51.7 ps better than flat
+  timing at SS (release-1.1), with 92 to 137 ps of slew at the channel
+  clock pins (``runs/views-against-flat.rst``), so the chip should bring
   ``core_clk`` to the block's pin with a register pin's slew, or allow
   that much. Data pins count as well. On run top-18, with the clock pins'
   slew taken away, channel read-data pins with up to 237 ps of slew read
@@ -367,6 +366,11 @@ The corners are the kit's SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT
 - The kit has one set of extraction rules, so the three SPEF files of a
   level hold the same extraction. Each is written in its corner's session
   from the routed layout with the kit's rules.
+- Yosys names some wires after the function and source line that compute
+  them. In the hand-off netlists and SPEF the source file in such a name is
+  given from the repository's root (``rtl/channel/bdd_cmul.v``), so the
+  names do not depend on the folder that the block was built in. The
+  build's own databases keep the absolute path.
 - The constraints give each budget at the block's pins for one mode and
   corner: a budget that counts from the registers' mean clock arrival is
   moved by that arrival. They need no file outside the hand-off, and leave
@@ -378,11 +382,12 @@ The corners are the kit's SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT
 ``make handoff-check`` holds the set to its own consistency: the LEF pins,
 the netlist ports and the GDS pin labels of each level name the same pins,
 the channel's layout is in the top's GDS, the manifest matches the files,
-and every setup, hold and output arc of the top's models lies within 5 ps
-of the routed top's own timing at that corner, read from the hand-off
-netlist and SPEF. ``make handoff-selftest`` shows that the check fails on a
-missing file, a stale manifest, a missing tool and on single faults in the
-LEF, netlist, GDS and Liberty.
+no name in a netlist or SPEF holds an absolute path, and every setup, hold
+and output arc of the top's models lies within 5 ps of the routed top's own
+timing at that corner, read from the hand-off netlist and SPEF. ``make handoff-selftest`` shows that the check passes a
+clean copy and fails on a missing file, a stale manifest, a missing tool, a
+net named after an absolute source path and on single faults in the LEF,
+netlist, GDS and Liberty.
 
 Open items
 ----------
@@ -395,10 +400,9 @@ Open items
   lie within 1.48 ps of the routed design (release-1.0: up to 12.95 ps
   early at SS on ``scan_out[13]``).
 - A model gives one delay for each output arc, the latest. The earliest
-  arrival at an output is up to 149.5 ps earlier at SS and 87.3 ps at FF
-  (top-13; release-1.0: 166.9 ps at SS and 96.3 ps at FF on
-  ``pk_data``), which the chip's hold check at the peak port must allow
-  for.
+  arrival at an output is up to 163.7 ps earlier at SS and 92.6 ps at FF,
+  on ``pk_data`` (release-1.1; release-1.0: 166.9 and 96.3 ps), which the
+  chip's hold check at the peak port must allow for.
 - The asynchronous inputs (``core_rst_n``, ``presetn``, ``rx_rst_n*``)
   appear in the models as setup arcs to their clocks. Inside the block they
   are bounded with ``set_max_delay`` instead, and the chip should treat them

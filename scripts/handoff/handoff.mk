@@ -14,7 +14,7 @@ handoff_session = openroad -threads $(FLOW_THREADS) -no_init -exit scripts/hando
 
 # $(call handoff_views,LEVEL,CORNER) writes the level's timing model at one
 # corner (and its abstract at SS) with the flow's view script, from the
-# hand-off SPEF of that corner. The top reads the hand-off channel views.
+# extracted SPEF of that corner. The top reads the hand-off channel views.
 handoff_views = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(abspath $(HANDOFF_WORK))/flow/$(1) \
@@ -24,7 +24,7 @@ handoff_views = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   run RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl RUN_LOG_NAME_STEM=views_$(2) \
   BDD_CHECK_DB=$(abspath $(call handoff_results,$(1)))/6_final.odb \
   BDD_VIEW_CORNER=$(2) BDD_VIEWS_DIR=$(abspath $(HANDOFF))/$(1) \
-  BDD_VIEW_SPEF=$(abspath $(HANDOFF))/$(1)/$(1)_$(2).spef > $(HANDOFF_WORK)/$(1)_views_$(2).log 2>&1 \
+  BDD_VIEW_SPEF=$(abspath $(HANDOFF_WORK))/spef/$(1)_$(2).spef > $(HANDOFF_WORK)/$(1)_views_$(2).log 2>&1 \
   || { tail -5 $(HANDOFF_WORK)/$(1)_views_$(2).log; exit 1; }
 
 handoff_extra_libs = $(if $(filter bdd_top,$(1)),$(HANDOFF)/bdd_channel/bdd_channel_$(2).lib)
@@ -36,16 +36,26 @@ $(HANDOFF)/$(1)/$(1).gds: $(call handoff_results,$(1))/6_final.gds
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).v: $(call handoff_results,$(1))/6_final.v
+# The netlist and SPEF copies name Yosys's generated wires by source paths
+# relative to the checkout, so the hand-off does not depend on the folder it
+# was built in. The views and constraints are written from the SPEF as
+# extracted, whose names match the layout's.
+$(HANDOFF)/$(1)/$(1).v: $(call handoff_results,$(1))/6_final.v scripts/handoff/paths.py
 	mkdir -p $$(@D)
-	cp $$< $$@
+	$(PYTHON) scripts/handoff/paths.py relative $$< $$@
 
-$(HANDOFF)/$(1)/$(1)_%.spef: $(call handoff_results,$(1))/6_final.odb scripts/handoff/extract.tcl
-	mkdir -p $$(@D) $(HANDOFF_WORK)
+$(HANDOFF_WORK)/spef/$(1)_%.spef: $(call handoff_results,$(1))/6_final.odb scripts/handoff/extract.tcl
+	mkdir -p $$(@D)
 	BDD_DB=$$< BDD_CORNER=$$* BDD_SPEF_OUT=$$@ FLOW_HOME=$(FLOW_HOME) \
 	  $$(call handoff_session,$(HANDOFF_WORK)/$(1)_extract_$$*.log,extract.tcl)
 
-$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/$(1)_%.spef $(call handoff_results,$(1))/6_final.odb \
+$(HANDOFF)/$(1)/$(1)_%.spef: $(HANDOFF_WORK)/spef/$(1)_%.spef scripts/handoff/paths.py
+	mkdir -p $$(@D)
+	$(PYTHON) scripts/handoff/paths.py relative $$< $$@
+
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/spef/$(1)_$(corner).spef)
+
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF_WORK)/spef/$(1)_%.spef $(call handoff_results,$(1))/6_final.odb \
   flow/write_views.tcl constraints/$(1).func.sdc $(if $(filter bdd_top,$(1)),$(HANDOFF)/bdd_channel/bdd_channel_%.lib)
 	$$(call handoff_views,$(1),$$*)
 
@@ -60,9 +70,9 @@ endef
 # $(call handoff_sdc,LEVEL,MODE,CORNER,RUN) writes the constraints of one
 # mode as they stand at the level's pins at one corner.
 define handoff_sdc
-$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF)/$(1)/$(1)_$(3).spef constraints/$(1).$(2).sdc \
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_WORK)/spef/$(1)_$(3).spef constraints/$(1).$(2).sdc \
   scripts/handoff/boundary_sdc.tcl $(call handoff_extra_libs,$(1),$(3))
-	BDD_DB=$(call handoff_results,$(1))/6_final.odb BDD_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
+	BDD_DB=$(call handoff_results,$(1))/6_final.odb BDD_SPEF=$(HANDOFF_WORK)/spef/$(1)_$(3).spef \
 	  BDD_CORNER=$(3) BDD_SDC=constraints/$(1).$(2).sdc BDD_SDC_OUT=$$@ \
 	  BDD_EXTRA_LIBS='$(call handoff_extra_libs,$(1),$(3))' BDD_RUN='$(4)' FLOW_HOME=$(FLOW_HOME) \
 	  $$(call handoff_session,$(HANDOFF_WORK)/$(1)_sdc_$(2)_$(3).log,boundary_sdc.tcl)

@@ -62,6 +62,28 @@ grep -q '^FAIL' "$log" || echo "PASS manifest lists every file with its hash" >>
 cat "$log"
 count "$log"
 
+# NAMES
+# No name in a netlist or SPEF may hold an absolute path, of this checkout,
+# of the hand-off or of a build machine. The rule is written in paths.py.
+named=
+for level in bdd_channel bdd_top; do
+  named="$named $handoff/$level/$level.v"
+  for corner in slow fast typ; do
+    named="$named $handoff/$level/${level}_$corner.spef"
+  done
+done
+log=$build/names.log
+timeout "$limit" "$python" scripts/handoff/paths.py check --folder "$(pwd -P)" --folder "$(pwd)" \
+  --folder "$(realpath "$handoff")" $named > "$log" 2>&1
+status=$?
+grep -E '^(PASS|FAIL|  )' "$log"
+count "$log"
+if [ $status -ne 0 ] && ! grep -q '^FAIL ' "$log"; then
+  echo "FAIL name search ended with status $status (log in $log)"
+  tail -3 "$log"
+  failed=$((failed + 1))
+fi
+
 # PINS
 for level in bdd_channel bdd_top; do
   merged=

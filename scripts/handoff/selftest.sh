@@ -26,6 +26,20 @@ expect_fail() {
   fi
 }
 
+expect_pass() {
+  local name=$1 pattern=$2
+  shift 2
+  BUILD_DIR=$build/$name "$@" > "$build/$name.out" 2>&1
+  local status=$?
+  if [ $status -eq 0 ] && grep -qE "$pattern" "$build/$name.out"; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: status $status, or no line matching '$pattern' (output in $build/$name.out)"
+    failed=$((failed + 1))
+  fi
+}
+
 # A copy of the hand-off in $build/NAME/handoff, every file linked.
 copy() {
   local target=$build/$1/handoff
@@ -48,9 +62,11 @@ edit() {
   "$@" < "$source" > "$target/$file"
   local hash
   hash=$(sha256sum < "$target/$file" | cut -d' ' -f1)
+  local manifest
+  manifest=$(cat "$target/manifest.tsv")
   rm "$target/manifest.tsv"
-  awk -F'\t' -v OFS='\t' -v file="$file" -v hash="$hash" '$1 == file {$7 = hash} {print}' \
-    "$(readlink -f "$handoff/manifest.tsv")" > "$target/manifest.tsv"
+  printf '%s\n' "$manifest" | awk -F'\t' -v OFS='\t' -v file="$file" -v hash="$hash" \
+    '$1 == file {$7 = hash} {print}' > "$target/manifest.tsv"
 }
 
 if [ ! -s "$handoff/manifest.tsv" ]; then
@@ -108,6 +124,29 @@ layout.write(sys.argv[2])
 ' "$(readlink -f "$handoff/bdd_channel/bdd_channel.gds")" "$build/gds_label/unlabelled.gds"
 edit "$target" bdd_channel/bdd_channel.gds cat "$build/gds_label/unlabelled.gds"
 expect_fail gds_label '^FAIL bdd_channel: GDS labels equal the LEF pins' \
+  env CHECK_CORNERS=typ bash scripts/handoff/run.sh "$target"
+
+# NAMES
+# A clean copy passes. The planted copy names one net of the top after a
+# source file under the checkout's absolute path, in the netlist and the
+# SPEF alike, so that the SPEF still annotates it.
+target=$(copy clean_names)
+expect_pass clean_names '^PASS .*bdd_top/bdd_top\.v: no absolute path' \
+  env CHECK_CORNERS=typ bash scripts/handoff/run.sh "$target"
+
+plant='import re, sys
+name = "net15$func$" + sys.argv[2] + "/rtl/top/bdd_top.v:1$1"
+text = sys.stdin.read()
+if sys.argv[1] == "spef":
+    escaped = re.sub(r"([^A-Za-z0-9_])", lambda match: "\\" + match.group(1), name)
+    text = re.sub(r"^(\*\d+) net15$", lambda match: match.group(1) + " " + escaped, text, count=1, flags=re.M)
+else:
+    text = re.sub(r"\bnet15\b", lambda match: "\\" + name + " ", text)
+sys.stdout.write(text)'
+target=$(copy absolute_name)
+edit "$target" bdd_top/bdd_top.v "$python" -c "$plant" verilog "$(pwd -P)"
+edit "$target" bdd_top/bdd_top_typ.spef "$python" -c "$plant" spef "$(pwd -P)"
+expect_fail absolute_name '^FAIL .*bdd_top/bdd_top\.v: absolute path in [0-9]+ places' \
   env CHECK_CORNERS=typ bash scripts/handoff/run.sh "$target"
 
 # ARCS
