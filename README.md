@@ -121,6 +121,8 @@ make signoff      # layouts, the sign-off command on both levels and our own scr
 make views        # hand-off views under build/handoff/ and their own check
 make flat-timing-cts  # the top after its tree against the routed channel, flat
 make view-compare # channel views against flat timing, path by path
+make link-fifo    # the slow_core run at 450 MHz with a probe in every link FIFO
+make layout-facts # plain channel widths and routing layers of the final layouts
 make flat-repair-selftest  # the flat repair's swap step stops on a bad swap list
 make cases        # regenerate tests/cases from the model
 make unit-tests   # unit harnesses under tests/
