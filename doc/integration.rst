@@ -6,11 +6,12 @@ the sensor receive PHY and the host link. It contains four hardened copies
 of ``bdd_channel`` and 16 ``fakeram_256x128`` macros. These notes are for
 the chip team that places it.
 
-The block is not signed off. Release 1.1 (commit d1c2a6e, run release-1.1:
+The block is not signed off. Release 1.2 (commit c5bc7c3, run release-1.2:
 ``make signoff`` from a clean clone) signs the channel off (SIGNOFF PASS)
 and leaves the top SIGNOFF OPEN on its mutants alone; see "Open items".
 Each figure below names the run that made it. The figures of the block as
-delivered all come from the layouts of release-1.1, and a few earlier runs
+delivered come from the layouts of release-1.1, which release-1.2 repeats
+(the same netlists, parasitics and repair swaps), and a few earlier runs
 are quoted where they show the cause of a note.
 
 Outline and pins
@@ -104,6 +105,10 @@ Clocks
      - 10 ns
      - 300 ps
      - 8 ps
+
+The PLL may also run ``core_clk`` at any rate down to 450 MHz. Below
+957 MHz each link's frames must then start at least 9,800 ``core_clk``
+cycles apart (interface, "Core clock range").
 
 Every pair of clocks is asynchronous. In the ``shift`` mode every clock runs
 at 10 ns with 300 ps of setup uncertainty. The block was timed with 5% OCV

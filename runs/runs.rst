@@ -361,3 +361,14 @@ that the stage does not produce.
      - 0
      - 3,482 top (sign-off)
      - `release-1.1 <release-1.1.rst>`_
+   * - release-1.2
+     - both
+     - c5bc7c3; clean clone, empty build, ``make signoff THREADS=8``
+     - both levels from RTL to GDS with the ``slow_core`` run in the testbench, sign-off, own checks (link FIFO and layout facts added), hand-off views
+     - +35.1 top, +55.4 channel (sign-off); flat +10.6
+     - 0.00
+     - +3.7 top, +4.9 channel (sign-off, FF); flat +2.8 at FF
+     - 0
+     - 0
+     - 3,482 top (sign-off)
+     - `release-1.2 <release-1.2.rst>`_

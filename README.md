@@ -11,31 +11,36 @@ refinement of each peak to a quarter pixel, the APB registers and the 64-bit
 peak record port. The block is built in ASAP7 with OpenROAD-flow-scripts and
 our own Tcl hooks.
 
-![Top layout with the SRAM row, the crossbar band and the channel row, routing shown (run release-1.1)](runs/pictures/top_release-1.1_final.png)
+![Top layout with the SRAM row, the crossbar band and the channel row, routing shown (run release-1.2)](runs/pictures/top_release-1.2_final.png)
 
-The block is **not signed off**. Release 1.1 is commit d1c2a6e: `make
+The block is **not signed off**. Release 1.2 is commit c5bc7c3: `make
 signoff THREADS=8` from a clean clone into an empty build folder (run
-release-1.1, `runs/release-1.1.rst`) built both levels from RTL and printed
+release-1.2, `runs/release-1.2.rst`) built both levels from RTL and printed
 **SIGNOFF PASS** for `bdd_channel` and **SIGNOFF OPEN** for `bdd_top`. The
 top's one open sign-off item is mutants: 25 of 30 are caught against a bar
 of 26, and the five survivors differ only at inputs, rates or test settings
 that the specification does not allow. Every other check of the top passes,
 the lock included, and so do our own checks of flat timing, the clock
-trees, the lanes, scan, the reset X-check, utilization and SLVT, and the
-hand-off views. Only the comparison of the channel views with flat timing
-still fails.
+trees, the lanes, scan, the reset X-check, utilization and SLVT, the link
+FIFO at the lowest core rate, the channel widths and routing layers, and
+the hand-off views. Only the comparison of the channel views with flat
+timing still fails.
 
-Since release 1.0 (commit 3fb2b9b), the top's ECO puts a buffer beside
-every output pin whose driver stands far away, and a flat repair stage
-after the ECO times the top flat with its four routed channels and moves
-the top's cells on paths under 10 ps of setup slack to faster threshold
-voltages. The release's layouts equal those of run top-23, where these
-stages were first taken. The RTL was frozen at commit d374837; the two
-changes since are listed in the plan ("RTL freeze").
+Release 1.2 specifies `core_clk` from 450 MHz to 1.06 GHz (interface,
+"Core clock range"). The plan derives the lowest rate from the link FIFO,
+with one of its eight entries left free. The frame-group windows are
+counted in core cycles, so below 957 MHz a link's frames must start at
+least 9,800 core cycles apart. The testbench's `slow_core`
+run sends frames back to back at 450 MHz on all four links. It fills each
+link FIFO to three entries, while the open FIFO mutant needs five, which
+appear only below the specified range, so that mutant still survives. The
+RTL, constraints and flow are those of release 1.1 (commit d1c2a6e), and
+the layouts are the same. The RTL was frozen at commit d374837, and the
+two changes since are listed in the plan ("RTL freeze").
 
 ## Targets
 
-Figures are from run release-1.1 (commit d1c2a6e, both levels built from
+Figures are from run release-1.2 (commit c5bc7c3, both levels built from
 RTL in an empty build folder).
 
 | Target | Limit | Measured | Source |
@@ -56,14 +61,15 @@ RTL in an empty build folder).
 | SLVT share at each level | at most 28% | channel 0.3%, top 6.6% of cells (final layouts) | `make utilization` |
 | Top global route overflow (R9) | none | 0 on every layer | flow log |
 | DRC, LVS, routing | clean | clean at both levels | sign-off |
-| Routing layers | at most M6 in the channel, M7 at the top | channel M6 for every wire, top M7 for signal and clock wires and M9 for its supply straps (release-1.1) | `scripts/layout_facts/run.sh` |
+| Routing layers | at most M6 in the channel, M7 at the top | channel M6 for every wire, top M7 for signal and clock wires and M9 for its supply straps | `make layout-facts` |
 | Reset X-check, scan shift | every output known; every chain shifts | 32 of 32; all 15 chains of the block and the channel's 3 shift | `make reset-xcheck`, `make scan-flush` |
 | Gate-level simulation | every run, every start | passes at both levels | sign-off |
 | Coverage on RTL | 90% lines and branches | 96.7% lines, 94.1% branches | sign-off coverage |
-| Channel utilization at RTL freeze | 58% | 58% by the outline's derivation (plan, "RTL freeze"), 56.2% placed (release-1.1) | `make utilization` |
-| Plain channels between partitions | at most 12 um | widest 10.368 um between channels and between banks, narrowest 0.912 um between the back-to-back SRAMs of a bank (release-1.1) | `scripts/layout_facts/run.sh` |
+| Channel utilization at RTL freeze | 58% | 58% by the outline's derivation (plan, "RTL freeze"), 56.2% placed | `make utilization` |
+| Plain channels between partitions | at most 12 um | widest 10.368 um between channels and between banks, narrowest 0.912 um between the back-to-back SRAMs of a bank | `make layout-facts` |
+| Link FIFO at the lowest `core_clk` rate, 450 MHz | at most 7 of 8 entries, no point lost | 3 entries in every FIFO, no point lost | `make link-fifo` |
 | Mutants | 26 of 30, 14 of 20 control | top 25 of 30 (open), control 17 of 20; channel passes | sign-off |
-| Hand-off views against the routed top | within 5 ps | input arcs within 0.01 ps; output arcs within 1.48 ps (release-1.0: 12.95 ps) | `make views` |
+| Hand-off views against the routed top | within 5 ps | input arcs within 0.01 ps; output arcs within 1.48 ps (release-1.0: 12.95 ps); no absolute path in a netlist or SPEF name | `make views` |
 
 ## Open items
 
@@ -72,8 +78,9 @@ short:
 
 - Mutants: 25 of 30 are caught at the top against a bar of 26. The five
   survivors show only at inputs, clock rates or test settings outside the
-  specification (plan, "Mutants that stay open"); three attempts at a test
-  are listed.
+  specification (plan, "Mutants that stay open"); four attempts at a test
+  are listed. The newest, the `slow_core` run at 450 MHz, fills the link
+  FIFOs to three entries, and the FIFO mutant needs five.
 - The channel views read the paths across a channel's edge 19 to 52 ps
   better than flat timing at SS (`make view-compare` fails), because
   `write_timing_model` characterizes each arc at an ideal input slew while
@@ -84,7 +91,7 @@ short:
   timing, but the views are unchanged, so the comparison still fails.
 
 The run records are in `runs/` (`runs/runs.rst` is the table,
-`runs/release-1.1.rst` the release run, and `runs/signoff.csv` holds the
+`runs/release-1.2.rst` the release run, and `runs/signoff.csv` holds the
 sign-off command's recorded figures).
 
 ## Layout of the repository
@@ -130,4 +137,5 @@ make unit-tests   # unit harnesses under tests/
 
 Build products go to `build/`, which may be a link to a cache folder. Each
 flow stage is redone when the content of its inputs changes. `make signoff`
-from an empty build folder took 4 h 22 min on eight threads (release-1.1).
+from an empty build folder took 5 h 41 min on eight threads (release-1.2, with
+other jobs on the machine; release-1.1 took 4 h 22 min).
