@@ -84,8 +84,8 @@ short:
 - The channel views read the paths across a channel's edge 19 to 52 ps
   better than flat timing at SS (`make view-compare` fails), because
   `write_timing_model` characterizes each arc at an ideal input slew while
-  the top brings 100 to 140 ps of slew to the channel clock pins and more
-  to some read-data pins. Three runs that changed the slews themselves
+  the top brings 92 to 137 ps of slew to the channel clock pins and more
+  to some read-data pins (release-1.1 layouts). Three runs that changed the slews themselves
   (top-18, top-20, top-21) each broke another target and were not taken
   (`runs/closure.rst`). The flat repair now closes these paths in flat
   timing, but the views are unchanged, so the comparison still fails.
