@@ -85,41 +85,55 @@ ci-steps:
 	scripts/ci_step early-channel $(SIGNOFF) run signoff/bdd_channel.toml -j $(THREADS) --early build/bdd_channel/global_place.odb --out build/signoff/ci_early_channel
 	scripts/ci_step top-synth $(MAKE) --no-print-directory CHANNEL_VIEW_STAGE=place top-synth
 	scripts/ci_step early-top $(SIGNOFF) run signoff/bdd_top.toml -j $(THREADS) --early build/bdd_top/synth.v --out build/signoff/ci_early_top
+	scripts/ci_step eco1-model sh -c '$(MAKE) --no-print-directory eco1-src && $(PYTHON) $(ECO1_SRC)/model/test_model.py'
+	scripts/ci_step eco1-bench $(SIGNOFF) run signoff/bdd_top_eco1.toml -j $(THREADS) --only lock,design,bench,coverage \
+	  --out build/signoff/ci_eco1_bench
 
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 # FULL BUILD, SIGN-OFF AND HAND-OFF VIEWS
 # The channel is routed first and its views are written again from the
 # routed layout with its extracted parasitics. The top is then built on
-# those views, with the channel placed four times.
+# those views, with the channel placed four times. These are release 1.2's
+# layouts.
 layouts:
 	$(MAKE) --no-print-directory channel-final
 	$(MAKE) --no-print-directory CHANNEL_VIEW_STAGE=final channel-views top-final
 
-# Every step runs, as in CI; the closing line counts them.
+# What ships is the channel and the top after the functional ECO
+# (eco/eco.mk), which starts from release 1.2's final top. Every step runs,
+# as in CI; the closing line counts them.
 SIGNOFF_STEPS := build/signoff_steps
+SHIP_TOP = $(ECO1)/results
 
 signoff:
 	rm -f $(SIGNOFF_STEPS)/results.txt
 	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step layouts $(MAKE) --no-print-directory layouts
+	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step eco1 $(MAKE) --no-print-directory eco1
 	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step signoff-channel \
 	  $(SIGNOFF) run signoff/bdd_channel.toml -j $(THREADS) --out build/signoff/bdd_channel
 	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step signoff-top \
-	  $(SIGNOFF) run signoff/bdd_top.toml -j $(THREADS) --out build/signoff/bdd_top
+	  $(SIGNOFF) run signoff/bdd_top_eco1.toml -j $(THREADS) --out build/signoff/bdd_top_eco1
 	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step scan-flush $(MAKE) --no-print-directory scan-flush \
 	  SCAN_FLUSH_CHANNEL=build/bdd_channel/results/6_final.odb \
-	  SCAN_FLUSH_TOP="build/bdd_top/results/6_final.v build/bdd_channel/results/6_final.v"
+	  SCAN_FLUSH_TOP="$(SHIP_TOP)/6_final.v build/bdd_channel/results/6_final.v"
 	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step reset-xcheck $(MAKE) --no-print-directory reset-xcheck \
-	  RESET_XCHECK_NETLISTS="build/bdd_top/results/6_final.v build/bdd_channel/results/6_final.v"
-	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step clock-report $(MAKE) --no-print-directory clock-report
-	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step lane-skew $(MAKE) --no-print-directory lane-skew
-	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step flat-timing $(MAKE) --no-print-directory flat-timing
-	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step view-compare $(MAKE) --no-print-directory view-compare
+	  RESET_XCHECK_NETLISTS="$(SHIP_TOP)/6_final.v build/bdd_channel/results/6_final.v"
+	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step clock-report $(MAKE) --no-print-directory clock-report \
+	  CLOCK_REPORT_TOP=$(SHIP_TOP)/6_final.odb
+	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step lane-skew $(MAKE) --no-print-directory lane-skew \
+	  LANE_SKEW_TOP=$(SHIP_TOP)/6_final.odb
+	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step flat-timing $(MAKE) --no-print-directory flat-timing \
+	  FLAT_TIMING_TOP_NETLIST=$(SHIP_TOP)/6_final.v FLAT_TIMING_TOP_SPEF=$(SHIP_TOP)/6_final.spef
+	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step view-compare $(MAKE) --no-print-directory view-compare \
+	  VIEW_COMPARE_TOP_NETLIST=$(SHIP_TOP)/6_final.v VIEW_COMPARE_TOP_SPEF=$(SHIP_TOP)/6_final.spef
 	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step utilization $(MAKE) --no-print-directory utilization \
 	  UTILIZATION_CHANNEL=build/bdd_channel/place.odb UTILIZATION_TOP=
-	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step slvt $(MAKE) --no-print-directory utilization UTILIZATION_MAX=0.99
+	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step slvt $(MAKE) --no-print-directory utilization UTILIZATION_MAX=0.99 \
+	  UTILIZATION_TOP=$(SHIP_TOP)/6_final.odb
 	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step link-fifo $(MAKE) --no-print-directory link-fifo
-	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step layout-facts $(MAKE) --no-print-directory layout-facts
+	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step layout-facts $(MAKE) --no-print-directory layout-facts \
+	  LAYOUT_FACTS_TOP=$(SHIP_TOP)/6_final.odb
 	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_summary
 
 # HAND-OFF VIEWS
@@ -133,13 +147,14 @@ HANDOFF ?= $(VIEWS_BUILD)/handoff
 RUN ?= unnamed
 CHANNEL_RUN ?= $(RUN)
 
-views: $(if $(filter build,$(VIEWS_BUILD)),layouts)
+views: $(if $(filter build,$(VIEWS_BUILD)),layouts eco1)
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff-check
 
 include scripts/handoff/handoff.mk
 
 -include flow/flow.mk
+-include eco/eco.mk
 -include scripts/reset_xcheck/reset_xcheck.mk scripts/scan_flush/scan_flush.mk
 -include scripts/clock_report/clock_report.mk scripts/lane_skew/lane_skew.mk
 -include scripts/flat_timing/flat_timing.mk scripts/utilization/utilization.mk

@@ -168,6 +168,13 @@ A processed pattern gives between 1 and 16 records, strongest first, the
 last one flagged. A pattern with no candidate gives one record with EMPTY
 and LAST set and every other field but FRAME zero.
 
+From release 1.3, the last record of a pattern that had more than 16
+candidates also has MORE set, so that the host can tell a full list from a
+cut one. MORE is 0 in every other record, in the last record of a pattern
+with 16 candidates or fewer and in the EMPTY record. A peak on a quarter
+boundary is one candidate, as it gives one record. Releases up to 1.2 leave
+bit 35 at 0.
+
 .. list-table::
    :header-rows: 1
 
@@ -189,7 +196,11 @@ and LAST set and every other field but FRAME zero.
    * - 41:36
      - EXP
      - map exponent ``e``
-   * - 35:32
+   * - 35
+     - MORE
+     - more than 16 candidates, set in the last record only (from
+       release 1.3)
+   * - 34:32
      - reserved
      - 0
    * - 31:24

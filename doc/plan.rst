@@ -286,6 +286,12 @@ The sorter keeps the 16 greatest candidates in the order: larger ``m``
 first, then lower row, then lower column. The order in which candidates
 arrive does not change the result.
 
+From release 1.3 the sorter also holds a flag that a candidate arriving
+with all 16 entries in use sets, whether it is kept or not. The flag
+clears with the array and becomes MORE in the pattern's last record. It is
+the patch of the first functional ECO (``eco/``, ``runs/eco-1.rst``), made
+on release 1.2's routed top.
+
 Refinement
 ~~~~~~~~~~
 

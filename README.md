@@ -106,6 +106,7 @@ sign-off command's recorded figures).
 | `constraints/` | SDC for `func` and `shift` at both levels |
 | `flow/` | ORFS configuration and our floorplan, pin, power-grid, scan, clock and view hooks |
 | `scripts/` | own checks: floorplan and scan targets, reset X-check, scan shift simulation, clock trees, lane skew, flat timing, utilization and SLVT |
+| `eco/` | the functional ECO of release 1.3: patches to the released RTL, model and testbench, the cone comparison, and the patch, route and picture scripts |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `runs/` | run table, run records and layout pictures |
 
@@ -123,9 +124,11 @@ OpenROAD and OpenSTA, Verilator, Icarus Verilog and Python 3 with NumPy.
 make ci           # the test command: model test, cases, sign-off lock/design/bench/coverage/mutants,
                   # channel through global placement with its checks, top synthesis,
                   # early sign-off of both levels; ends with "N passed, N failed"
-make layouts      # both levels to GDS (the channel first, the top on its routed views)
-make signoff      # layouts, the sign-off command on both levels and our own scripts
-make views        # hand-off views under build/handoff/ and their own check
+make layouts      # release 1.2's layouts: both levels to GDS (the channel first, the top on its routed views)
+make eco1         # the functional ECO on release 1.2's final top: patched sources, synthesis, patch, route, repair, GDS
+make signoff      # layouts, the ECO, the sign-off command on the channel and the ECO's top, and our own scripts
+make views        # hand-off views of the channel and the ECO's top under build/handoff/ and their own check
+make eco1-selftest  # the ECO's own steps stop on a bad patch or netlist
 make flat-timing-cts  # the top after its tree against the routed channel, flat
 make view-compare # channel views against flat timing, path by path
 make link-fifo    # the slow_core run at 450 MHz with a probe in every link FIFO
