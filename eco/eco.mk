@@ -97,9 +97,14 @@ eco1_time = $(call eco1_run,flow/eco.tcl,$(1),eco1_timing_$(2)_$(3)) \
   BDD_ECO_STAGE=$(2) BDD_ECO_MODE=$(3) BDD_ECO_SDC=$(CURDIR)/constraints/bdd_top.$(3).sdc \
   BDD_ECO_REPORT=$(CURDIR)/$(4) BDD_ECO_SPEF=$(CURDIR)/$(ECO1)/$(2).spef
 
-$(ECO1)/eco.key: $(ECO1)/route.odb FORCE
+# The settings are keyed by a file that changes only with them.
+$(ECO1)/repair_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(ECO1_REPAIR_SETTINGS)' | cmp -s - $@ || echo '$(ECO1_REPAIR_SETTINGS)' > $@
+
+$(ECO1)/eco.key: $(ECO1)/route.odb $(ECO1)/repair_settings.txt FORCE
 	@flow/stage_key $@ $(TOP_CONFIG) 'DESIGN,CLOCK TREE,ROUTING' $(ECO1)/route.odb flow/eco.tcl \
-	  $(TOP_SDC) $(CHANNEL_VIEWS) eco/eco.mk
+	  $(TOP_SDC) $(CHANNEL_VIEWS) $(ECO1)/repair_settings.txt
 
 $(ECO1)/eco.odb: $(ECO1)/eco.key
 	rm -f $(ECO1)/eco.rpt $(ECO1)/eco.rpt.new $(ECO1)/eco.new.odb $(ECO1)/route.spef $(ECO1)/eco.spef
@@ -136,3 +141,15 @@ $(ECO1)/final.odb: $(ECO1)/final.key
 
 eco1-selftest: $(ECO1)/synth.v
 	BUILD_DIR=build/eco1_selftest OLD_NETLIST=$(TOP)/synth.v NEW_NETLIST=$(ECO1)/synth.v bash eco/selftest.sh
+
+# PATCH PATHS
+# Setup and hold slack at SS and FF at each input of the new registers and
+# at pk_data[35], on the final layout in func mode.
+.PHONY: eco1-paths
+
+eco1-paths: $(ECO1)/final.odb
+	$(call eco1_run,eco/paths.tcl,$(ECO1)/results/6_final.odb,eco1_paths) \
+	  BDD_PATHS_SDC=$(CURDIR)/constraints/bdd_top.func.sdc BDD_PATHS_SPEF=$(CURDIR)/$(ECO1)/paths.spef \
+	  BDD_PATHS_REPORT=$(CURDIR)/$(ECO1)/paths.rpt BDD_ECO_PATCH_REPORT=$(CURDIR)/$(ECO1)/patch.rpt
+	rm -f $(ECO1)/paths.spef
+	cat $(ECO1)/paths.rpt

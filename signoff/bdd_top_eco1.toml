@@ -32,3 +32,29 @@ except = [
   "u_sorter.more_q$_SDFFE_PP0P_",
 ]
 reason = "Bit 35 of the peak record was tied low by u_peak_out._2074__11, which the patch removes when the new output buffer drives pk_data[35]. The five new flops (MORE in the sorter and bit 35 of each output queue entry) are new sinks on the existing core_clk leaves of their nearest registers."
+
+# ECO TARGETS
+# From the patch's size (runs/eco-1.rst): 22 gates and flops of the new
+# synthesis and one output buffer, with room for a hold buffer on each new
+# register; the tie cell that the output buffer replaces is the one cell
+# removed. No start cell moves or changes size. The patch leaves 49 nets to
+# route, and the detailed router may move as many neighbours again.
+[[goal]]
+figure = "cells_added"
+max = 28
+
+[[goal]]
+figure = "cells_removed"
+max = 1
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 98
