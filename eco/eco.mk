@@ -89,8 +89,11 @@ $(ECO1)/route.odb: $(ECO1)/route.key
 # The flow's own ECO repair on the routed patch, timed before and after
 # in both modes at SS and FF with a fresh extraction (flow/eco.mk). It
 # keeps no margin, so that only what the patch broke is repaired, and it
-# routes the nets that it changes incrementally.
-ECO1_REPAIR_SETTINGS := BDD_ECO_REROUTE_ALL=0 BDD_ECO_SETUP_MARGIN=0 BDD_ECO_HOLD_MARGIN=0 BDD_ECO_SETUP_ROUNDS=1
+# routes the nets that it changes incrementally. With the flow's slew and
+# capacitance margins of 20%, repair_design resized a buffer that the patch
+# does not reach (place14252, run eco-1), so those margins are 0 here too.
+ECO1_REPAIR_SETTINGS := BDD_ECO_REROUTE_ALL=0 BDD_ECO_SETUP_MARGIN=0 BDD_ECO_HOLD_MARGIN=0 BDD_ECO_SETUP_ROUNDS=1 \
+  SLEW_MARGIN=0 CAP_MARGIN=0
 
 # $(call eco1_time,DATABASE,STAGE,MODE,REPORT)
 eco1_time = $(call eco1_run,flow/eco.tcl,$(1),eco1_timing_$(2)_$(3)) \
