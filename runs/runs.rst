@@ -372,3 +372,14 @@ that the stage does not produce.
      - 0
      - 3,482 top (sign-off)
      - `release-1.2 <release-1.2.rst>`_
+   * - eco-1
+     - top
+     - 91e647b (first pass d34b30f); ``make eco1 THREADS=8``, repair and finishing again in a clone
+     - functional ECO on release 1.2's final top: patch, incremental route, repair, GDS; sign-off of the ECO's configuration; own checks and hand-off views on its layout
+     - +32.8 top (sign-off); flat +10.6
+     - 0.00
+     - +3.6 top (sign-off, FF); flat +2.8 at FF
+     - n/r
+     - 0
+     - 3,485 top (sign-off)
+     - `eco-1 <eco-1.rst>`_

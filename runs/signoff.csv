@@ -27,3 +27,17 @@ bdd_top,setup_slack_ns,0.035107
 bdd_top,synth_cells,19531
 bdd_top,timed_endpoints,17204
 bdd_top,wire_length_um,689922
+bdd_top_eco1,bench_pattern_cycles,28342
+bdd_top_eco1,cell_area_um2,3485.16
+bdd_top_eco1,core_area_um2,134491
+bdd_top_eco1,die_area_um2,136105
+bdd_top_eco1,excepted_endpoints,1124
+bdd_top_eco1,exceptions,50
+bdd_top_eco1,hold_slack_ns,0.003645
+bdd_top_eco1,max_delays_ns,13.443
+bdd_top_eco1,period_ns,0.943
+bdd_top_eco1,power_mw,198.207
+bdd_top_eco1,setup_slack_ns,0.032772
+bdd_top_eco1,synth_cells,19560
+bdd_top_eco1,timed_endpoints,17226
+bdd_top_eco1,wire_length_um,690315

@@ -26,6 +26,24 @@ FIFO at the lowest core rate, the channel widths and routing layers, and
 the hand-off views. Only the comparison of the channel views with flat
 timing still fails.
 
+Release 1.3 is in progress. It adds one functional change, made as an ECO
+on release 1.2's routed top: MORE, bit 35 of the last peak record of a
+pattern that had more than 16 candidates (interface, "Peak records"). The
+released RTL, model, testbench and flow stay as they are, and `make
+layouts` still builds release 1.2. The RTL, model and testbench changes are
+patches under `eco/`, applied to a copy, and `make eco1` builds the ECO
+from release 1.2's final top with the channels untouched (run eco-1,
+`runs/eco-1.rst`): 23 cells added, the tie cell of bit 35 removed, no start
+cell moved or resized. Its own sign-off configuration,
+`signoff/bdd_top_eco1.toml`, gave **SIGNOFF FAIL** on one goal, 109 rerouted nets against 98, which
+is now listed, so that the ECO's top stands open on that goal and on
+mutants (25 of 30, the release's draw and survivors); 28 checks pass,
+`frozen`, `equiv` and gate-level simulation of the ECO's netlist among
+them. `make signoff` now builds
+release 1.2's layouts, then the ECO, and signs off what ships: the channel
+and the ECO's top. `make views` writes the hand-off from the ECO's layout.
+The release run of 1.3 from a clean clone has not been made yet.
+
 Release 1.2 specifies `core_clk` from 450 MHz to 1.06 GHz (interface,
 "Core clock range"). The plan derives the lowest rate from the link FIFO,
 with one of its eight entries left free. The frame-group windows are
@@ -41,18 +59,22 @@ two changes since are listed in the plan ("RTL freeze").
 ## Targets
 
 Figures are from run release-1.2 (commit c5bc7c3, both levels built from
-RTL in an empty build folder).
+RTL in an empty build folder), and those marked eco-1 from the ECO's layout
+(run eco-1, `runs/eco-1.rst`), which ships in release 1.3.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Cycles per pattern, sustained | at most 46,000 | 28,342 | sign-off bench figure `bench_pattern_cycles` |
 | Channel sign-off, both modes | SIGNOFF PASS | PASS, 28 checks; setup +55.4 ps, hold +4.9 ps | sign-off |
 | Top sign-off, both modes | SIGNOFF PASS | OPEN, 29 checks pass; open: mutants | sign-off |
+| ECO top sign-off, both modes (eco-1) | SIGNOFF PASS | FAIL, 28 checks pass; failed: goals (nets rerouted, now listed); open: mutants; setup +32.8 ps at SS, hold +3.6 ps at FF | sign-off, `signoff/bdd_top_eco1.toml` |
+| ECO size (goals, eco-1) | at most 28 cells added and 1 removed, none moved or resized, at most 98 nets rerouted | 23 added, 1 removed, 0 moved, 0 resized; 109 nets rerouted (open) | sign-off frozen and goals |
+| The ECO's new paths, func mode (eco-1) | slack at least 0 | `pk_data[35]` setup +71.9 ps at SS; the new registers' D inputs at least +483.6 ps setup at SS and +17.9 ps hold at FF, their scan inputs +10.8 ps hold at FF | `make eco1-paths` |
 | Channel outline (goal) | at most 11,964 um2 | 11,963 um2 (99.792 x 119.88 um) | sign-off |
 | Top setup and hold (channels by their views) | slack at least 0 | setup +35.1 ps at SS, hold +3.7 ps at FF | sign-off |
 | Flat timing, top with four channels, SS and FF, both modes | slack at least 0 | setup +10.6 ps at SS (bank read +13.9 ps, requests +10.6 ps), hold +7.2 ps at SS and +2.8 ps at FF; shift mode passes | `make flat-timing` |
-| `core_clk` insertion over the block | at most 595 ps | 550.6 ps at SS, 373.2 ps at FF | `make clock-report` |
-| `core_clk` skew over the block; inside a channel | 100 ps; 80 ps | 93.3 / 71.6 ps; 40.9 / 46.0 ps (SS / FF) | `make clock-report` |
+| `core_clk` insertion over the block | at most 595 ps | 550.6 ps at SS, 373.2 ps at FF; eco-1 551.4 / 373.9 ps | `make clock-report` |
+| `core_clk` skew over the block; inside a channel | 100 ps; 80 ps | 93.3 / 71.6 ps; 40.9 / 46.0 ps (SS / FF); eco-1 94.0 / 72.2 ps over the block | `make clock-report` |
 | `rx_clk` insertion | at most 350 ps | 313.0 ps at SS from the top's pins | `make clock-report` |
 | Lane data against its `rx_clk` at the capture flop | within 100 ps, SS and FF | worst of 40 lane edges -74.2 ps at SS, -50.5 ps at FF | `make lane-skew`, `doc/lane_skew.rst` |
 | Clock slew at register pins | at most 60 ps at TT | passes (sign-off clocks) | sign-off |
@@ -89,10 +111,14 @@ short:
   (top-18, top-20, top-21) each broke another target and were not taken
   (`runs/closure.rst`). The flat repair now closes these paths in flat
   timing, but the views are unchanged, so the comparison still fails.
+- The ECO's top (release 1.3) keeps the mutant result on the patched RTL
+  (25 of 30, the same draw and survivors), and its routed nets exceed their
+  goal: 109 against 98, set before the run at twice the patch's 49 nets.
+  The release run of 1.3 from a clean clone has not been made.
 
 The run records are in `runs/` (`runs/runs.rst` is the table,
-`runs/release-1.2.rst` the release run, and `runs/signoff.csv` holds the
-sign-off command's recorded figures).
+`runs/release-1.2.rst` the release run, `runs/eco-1.rst` the ECO, and
+`runs/signoff.csv` holds the sign-off command's recorded figures).
 
 ## Layout of the repository
 
