@@ -9,7 +9,7 @@ RTL_FILES := $(sort $(wildcard rtl/common/*.v)) $(sort $(wildcard rtl/channel/*.
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v \
               $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: all roms cases model-test lint unit-tests bench ci ci-steps layouts signoff views
+.PHONY: all roms cases model-test lint unit-tests bench ci ci-steps layouts signoff own-checks views
 
 all: views
 
@@ -102,39 +102,50 @@ layouts:
 
 # What ships is the channel and the top after the functional ECO
 # (eco/eco.mk), which starts from release 1.2's final top. Every step runs,
-# as in CI; the closing line counts them.
+# as in CI; the closing line counts them. Steps that share no file run side
+# by side, each at THREADS: the channel's sign-off beside the ECO, and our
+# own checks (one after another) beside the top's sign-off, which needs the
+# channel's run for its levels check. Each step keeps its own log, and the
+# results file takes one line a step.
 SIGNOFF_STEPS := build/signoff_steps
 SHIP_TOP = $(ECO1)/results
+STEP = STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step
 
 signoff:
 	rm -f $(SIGNOFF_STEPS)/results.txt
-	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step layouts $(MAKE) --no-print-directory layouts
-	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step eco1 $(MAKE) --no-print-directory eco1
-	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step signoff-channel \
-	  $(SIGNOFF) run signoff/bdd_channel.toml -j $(THREADS) --out build/signoff/bdd_channel
-	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step signoff-top \
-	  $(SIGNOFF) run signoff/bdd_top_eco1.toml -j $(THREADS) --out build/signoff/bdd_top_eco1
-	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step scan-flush $(MAKE) --no-print-directory scan-flush \
+	$(STEP) layouts $(MAKE) --no-print-directory layouts
+	$(STEP) eco1 $(MAKE) --no-print-directory eco1 & \
+	$(STEP) signoff-channel \
+	  $(SIGNOFF) run signoff/bdd_channel.toml -j $(THREADS) --out build/signoff/bdd_channel & \
+	wait
+	$(STEP) signoff-top \
+	  $(SIGNOFF) run signoff/bdd_top_eco1.toml -j $(THREADS) --out build/signoff/bdd_top_eco1 & \
+	$(MAKE) --no-print-directory own-checks & \
+	wait
+	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_summary
+
+# Our own checks on what ships, one after another (part of make signoff).
+own-checks:
+	$(STEP) scan-flush $(MAKE) --no-print-directory scan-flush \
 	  SCAN_FLUSH_CHANNEL=build/bdd_channel/results/6_final.odb \
 	  SCAN_FLUSH_TOP="$(SHIP_TOP)/6_final.v build/bdd_channel/results/6_final.v"
-	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step reset-xcheck $(MAKE) --no-print-directory reset-xcheck \
+	$(STEP) reset-xcheck $(MAKE) --no-print-directory reset-xcheck \
 	  RESET_XCHECK_NETLISTS="$(SHIP_TOP)/6_final.v build/bdd_channel/results/6_final.v"
-	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step clock-report $(MAKE) --no-print-directory clock-report \
+	$(STEP) clock-report $(MAKE) --no-print-directory clock-report \
 	  CLOCK_REPORT_TOP=$(SHIP_TOP)/6_final.odb
-	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step lane-skew $(MAKE) --no-print-directory lane-skew \
+	$(STEP) lane-skew $(MAKE) --no-print-directory lane-skew \
 	  LANE_SKEW_TOP=$(SHIP_TOP)/6_final.odb
-	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step flat-timing $(MAKE) --no-print-directory flat-timing \
+	$(STEP) flat-timing $(MAKE) --no-print-directory flat-timing \
 	  FLAT_TIMING_TOP_NETLIST=$(SHIP_TOP)/6_final.v FLAT_TIMING_TOP_SPEF=$(SHIP_TOP)/6_final.spef
-	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step view-compare $(MAKE) --no-print-directory view-compare \
+	$(STEP) view-compare $(MAKE) --no-print-directory view-compare \
 	  VIEW_COMPARE_TOP_NETLIST=$(SHIP_TOP)/6_final.v VIEW_COMPARE_TOP_SPEF=$(SHIP_TOP)/6_final.spef
-	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step utilization $(MAKE) --no-print-directory utilization \
+	$(STEP) utilization $(MAKE) --no-print-directory utilization \
 	  UTILIZATION_CHANNEL=build/bdd_channel/place.odb UTILIZATION_TOP=
-	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step slvt $(MAKE) --no-print-directory utilization UTILIZATION_MAX=0.99 \
+	$(STEP) slvt $(MAKE) --no-print-directory utilization UTILIZATION_MAX=0.99 \
 	  UTILIZATION_TOP=$(SHIP_TOP)/6_final.odb
-	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step link-fifo $(MAKE) --no-print-directory link-fifo
-	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step layout-facts $(MAKE) --no-print-directory layout-facts \
+	$(STEP) link-fifo $(MAKE) --no-print-directory link-fifo
+	$(STEP) layout-facts $(MAKE) --no-print-directory layout-facts \
 	  LAYOUT_FACTS_TOP=$(SHIP_TOP)/6_final.odb
-	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_summary
 
 # HAND-OFF VIEWS
 # Views of both levels under HANDOFF, from the layouts in VIEWS_BUILD: GDS,
