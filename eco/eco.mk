@@ -77,32 +77,11 @@ $(ECO1)/patch.odb: $(ECO1)/patch.key
 	mv $(ECO1)/patch.new.odb $@
 
 # ROUTE
-# Every net that kept its wires is held as special wires (eco/hold.py), so
-# that the router routes the patch's nets and leaves the others where they
-# are; eco/route.tcl releases them, and eco/route_check.tcl reads the
-# result in a session of its own. A held net that blocks a new one, by
-# either, goes into free.txt, and the stage starts again with it routed
-# too, at most six times.
 $(ECO1)/route.key: $(ECO1)/patch.odb FORCE
-	@flow/stage_key $@ $(TOP_CONFIG) DESIGN,ROUTING $(ECO1)/patch.odb eco/hold.py eco/route.tcl eco/route_check.tcl
+	@flow/stage_key $@ $(TOP_CONFIG) DESIGN,ROUTING $(ECO1)/patch.odb eco/route.tcl
 
 $(ECO1)/route.odb: $(ECO1)/route.key
-	rm -f $(ECO1)/free.txt
-	touch $(ECO1)/free.txt
-	for round in 1 2 3 4 5 6; do \
-	  openroad -python -exit eco/hold.py $(ECO1)/patch.odb $(ECO1)/held.odb $(ECO1)/free.txt \
-	    > $(ECO1)/hold.log 2>&1 || { cat $(ECO1)/hold.log; exit 1; }; \
-	  tail -n 1 $(ECO1)/hold.log; \
-	  before=$$(wc -l < $(ECO1)/free.txt); \
-	  if $(call eco1_run,eco/route.tcl,$(ECO1)/held.odb,eco1_route) BDD_ECO_DB=$(CURDIR)/$(ECO1)/route.new.odb \
-	      BDD_ECO_FREE=$(CURDIR)/$(ECO1)/free.txt BDD_ECO_ROUTED=$(CURDIR)/$(ECO1)/routed.txt \
-	    && $(call eco1_run,eco/route_check.tcl,$(ECO1)/route.new.odb,eco1_route_check) \
-	      BDD_ECO_FREE=$(CURDIR)/$(ECO1)/free.txt BDD_ECO_ROUTED=$(CURDIR)/$(ECO1)/routed.txt \
-	      BDD_ECO_CHECK_REPORT=$(CURDIR)/$(ECO1)/route_check.rpt; then break; fi; \
-	  [ $$round -lt 6 ] && [ $$(wc -l < $(ECO1)/free.txt) -gt $$before ] || exit 1; \
-	  echo "ECO route round $$round: nets to route again: $$(wc -l < $(ECO1)/free.txt)"; \
-	done
-	rm -f $(ECO1)/held.odb
+	$(call eco1_run,eco/route.tcl,$(ECO1)/patch.odb,eco1_route) BDD_ECO_DB=$(CURDIR)/$(ECO1)/route.new.odb
 	cp $(TOP)/route.sdc $(ECO1)/route.sdc
 	mv $(ECO1)/route.new.odb $@
 

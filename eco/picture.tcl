@@ -80,6 +80,21 @@ if {![info exists ::env(PICTURE_MARGIN)]} {
     puts $draw [format "circle %.1f,%.1f %.1f,%.1f" $x $y [expr {$x + 12}] $y]
   }
 }
+# PICTURE_BOXES names a file of places, one "x1 y1 x2 y2" in um a line
+# (routing faults, say), each drawn as a blue ring.
+if {[info exists ::env(PICTURE_BOXES)]} {
+  set stream [open $::env(PICTURE_BOXES)]
+  puts $draw "fill none"
+  puts $draw "stroke #0050ff"
+  puts $draw "stroke-width 2"
+  foreach line [split [string trim [read $stream]] \n] {
+    lassign [lmap value $line {expr {$value * $micron}}] left bottom right top
+    set x [expr {(($left + $right) / 2 - $x0) * $scale}]
+    set y [expr {$height - (($bottom + $top) / 2 - $y0) * $scale}]
+    puts $draw [format "circle %.1f,%.1f %.1f,%.1f" $x $y [expr {$x + 8}] $y]
+  }
+  close $stream
+}
 puts $draw "fill none"
 puts $draw "stroke #000000"
 puts $draw "stroke-width 2"

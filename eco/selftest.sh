@@ -1,9 +1,8 @@
 #!/usr/bin/env bash
 # The ECO's own steps must stop on a bad input: a patch that does not apply,
-# a new netlist that lost a register, a new netlist whose new register is
-# not a plain flop, and a missing database for the route's held nets. The
-# cone comparison must also find no change between the old netlist and
-# itself.
+# a new netlist that lost a register, and a new netlist whose new register
+# is not a plain flop. The cone comparison must also find no change
+# between the old netlist and itself.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -91,12 +90,6 @@ cp -r rtl model tb designs "$work/bad/"
 (cd "$work/bad" && bash eco/apply.sh out > ../apply.log 2>&1)
 [ $? -ne 0 ]
 result $? "a patch that does not apply stops eco/apply.sh"
-
-# HOLD WITHOUT A DATABASE
-openroad -python -exit eco/hold.py "$work/none.odb" "$work/held.odb" > "$work/hold.log" 2>&1
-status=$?
-[ $status -ne 0 ] && grep -q 'no database' "$work/hold.log" && [ ! -e "$work/held.odb" ]
-result $? "eco/hold.py stops without a database and writes none"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

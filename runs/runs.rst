@@ -383,3 +383,14 @@ that the stage does not produce.
      - 0
      - 3,485 top (sign-off)
      - `eco-1 <eco-1.rst>`_
+   * - eco-2
+     - top
+     - 4bc0ea2 (trial, taken out); ``make eco1-route`` at 4 and 6 threads in a clone of the eco-1 build
+     - eco-1's patch routed with the other nets held: 54 nets rerouted (eco-1: 109), but 20 routing faults against held wires; sign-off ``--only`` routing, lvs and drc fail; not adopted
+     - +32.7 top (sign-off)
+     - 0.00
+     - +3.7 top (sign-off, FF)
+     - n/r
+     - 20 (sign-off routing)
+     - 3,485 top (sign-off)
+     - `eco-2 <eco-2.rst>`_
