@@ -6,13 +6,20 @@ the sensor receive PHY and the host link. It contains four hardened copies
 of ``bdd_channel`` and 16 ``fakeram_256x128`` macros. These notes are for
 the chip team that places it.
 
-The block is not signed off. Release 1.2 (commit c5bc7c3, run release-1.2:
+The block is not signed off. Release 1.3 (commit d4c8f02, run release-1.3:
 ``make signoff`` from a clean clone) signs the channel off (SIGNOFF PASS)
-and leaves the top SIGNOFF OPEN on its mutants alone; see "Open items".
-Each figure below names the run that made it. The figures of the block as
-delivered come from the layouts of release-1.1, which release-1.2 repeats
-(the same netlists, parasitics and repair swaps), and a few earlier runs
-are quoted where they show the cause of a note.
+and leaves the top SIGNOFF OPEN on its mutants and on one of its ECO's
+goals; see "Open items". The top that ships is release 1.2's with one
+functional ECO: bit 35 of the peak record, reserved before, is MORE
+(interface, "Peak records"), driven by five new flops and 17 gates in the
+top and one output buffer at the ``pk_data[35]`` pin, where a tie cell
+held it low before. Pins, outline, placement of every other cell, the
+clock tree but for five new sinks, and the four channels are unchanged, as
+the sign-off's frozen check shows (run eco-1, which the release repeats).
+Each figure below names the run that made it. The figures of the layout
+come from release-1.1's layouts, which releases 1.2 and 1.3 repeat (the
+same netlists, parasitics and repair swaps, the ECO aside), and a few
+earlier runs are quoted where they show the cause of a note.
 
 Outline and pins
 ----------------
@@ -398,7 +405,12 @@ Open items
 ----------
 
 - The block is not signed off. The top's sign-off is open on mutants
-  (25 of 30 caught against 26).
+  (25 of 30 caught against 26) and on the ECO's goal for rerouted nets
+  (109 against 98, release-1.3); the latter is a measure of the ECO's
+  size, not a fault in the layout, whose routing, DRC and LVS checks pass.
+- Release 1.3's ECO moves the worst setup path of the top to
+  ``pk_data[57]`` (+32.8 ps at SS, from +35.1 ps on ``pk_data`` in
+  release 1.2); the new output ``pk_data[35]`` has +71.9 ps (eco-1).
 - The timing models leave out the wire between each output's last cell
   and its pin. Every top output whose driver stood over 10 um from its pin
   now has a buffer beside it, and the output arcs of release-1.1's models

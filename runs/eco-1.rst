@@ -192,12 +192,15 @@ its case analysis and a fresh extraction, channels by their views:
    route  func   FF            176.3          0.0          3.6          0.0      0      0      0
    route  shift  SS           2501.9          0.0         24.8          0.0      0      0      0
    route  shift  FF           2528.0          0.0          3.6          0.0      0      0      0
-   eco    func   SS             31.1          0.0         18.6          0.0      0      0      0
+   eco    func   SS             31.1          0.0         19.1          0.0      0      0      0
    eco    func   FF            176.3          0.0          3.6          0.0      0      0      0
-   eco    shift  SS           2501.9          0.0         24.9          0.0      0      0      0
+   eco    shift  SS           2501.9          0.0         24.8          0.0      0      0      0
    eco    shift  FF           2528.0          0.0          3.6          0.0      0      0      0
 
-The repair found no setup, hold, slew or capacitance violation to mend. In
+The "eco" rows were first given here as 18.6 and 24.9 ps of hold at SS,
+which are not the second pass's report; they are corrected to its file
+above, which release 1.3's run repeated line for line. The repair found no
+setup, hold, slew or capacitance violation to mend. In
 the first pass, with the flow's 20% margins, ``repair_design`` had counted
 14 pins above 80% of their slew limit and resized one unrelated buffer.
 

@@ -394,3 +394,14 @@ that the stage does not produce.
      - 20 (sign-off routing)
      - 3,485 top (sign-off)
      - `eco-2 <eco-2.rst>`_
+   * - release-1.3
+     - both
+     - d4c8f02; clean clone, empty build, ``make signoff THREADS=8``
+     - release 1.2's layouts of both levels from RTL, the functional ECO on the top, sign-off of the channel and the ECO's top, own checks, hand-off views
+     - +32.8 top, +55.4 channel (sign-off); flat +10.6
+     - 0.00
+     - +3.6 top, +4.9 channel (sign-off, FF); flat +2.8 at FF
+     - 0
+     - 0
+     - 3,485 top (sign-off)
+     - `release-1.3 <release-1.3.rst>`_
