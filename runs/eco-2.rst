@@ -107,21 +107,29 @@ the one between channels 1 and 2 (run eco-2):
 .. image:: pictures/eco-2_trial_faults.png
    :width: 240
 
-Memory
-------
+Memory, and a last pass of the router
+-------------------------------------
 
 A detailed-route session on the whole top takes 20 to 22 GB. A last pass
 of the router on the round 2 layout with every net free (so that it sees
 every rule) was started beside the release run's own ECO repair, which
 also holds 22 GB; the machine's 47 GB ran out, and the trial's session was
-stopped. That pass was not run.
+stopped by its id. Once the release run had ended, the same pass (release
+1.3's ``eco/route.tcl`` on the round 2 layout, six threads) ran again: its
+first sweep over the block found 56 violations, and four more iterations
+fixed none of them, so it was stopped after 35 minutes. By reading of the
+database, the held nets had lost their global route guides, which the
+trial cleared while it held them and did not put back, and the global
+router made none for nets that have wires ("Routed nets: 0"), so the
+detailed router had no guides in which to move them.
 
 What is left
 ------------
 
 - The goal stays failed and listed (``bdd_top_eco1:goals:nets_rerouted``,
   109 nets in release 1.3).
-- Two ways not tried: free, before routing, every held net whose wire
-  crosses a new cell, and finish the held route with one pass of the
-  router on the whole block with every net free; the count of nets that
-  this pass moves is not known.
+- Ways not tried: keep the held nets' guides (clear them only while the
+  router runs, and write them back), free before routing every held net
+  whose wire crosses a new cell, and then finish with one pass of the
+  router over the whole block with every net free; the count of nets that
+  such a pass moves is not known.
