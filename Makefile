@@ -85,41 +85,34 @@ ci-steps:
 	scripts/ci_step early-channel $(SIGNOFF) run signoff/bdd_channel.toml -j $(THREADS) --early build/bdd_channel/global_place.odb --out build/signoff/ci_early_channel
 	scripts/ci_step top-synth $(MAKE) --no-print-directory CHANNEL_VIEW_STAGE=place top-synth
 	scripts/ci_step early-top $(SIGNOFF) run signoff/bdd_top.toml -j $(THREADS) --early build/bdd_top/synth.v --out build/signoff/ci_early_top
-	scripts/ci_step eco1-model sh -c '$(MAKE) --no-print-directory eco1-src && $(PYTHON) $(ECO1_SRC)/model/test_model.py'
-	scripts/ci_step eco1-bench $(SIGNOFF) run signoff/bdd_top_eco1.toml -j $(THREADS) --only lock,design,bench,coverage \
-	  --out build/signoff/ci_eco1_bench
 
 CI_FUNCTION ?= lock,design,bench,coverage,mutants
 
 # FULL BUILD, SIGN-OFF AND HAND-OFF VIEWS
 # The channel is routed first and its views are written again from the
 # routed layout with its extracted parasitics. The top is then built on
-# those views, with the channel placed four times. These are release 1.2's
-# layouts.
+# those views, with the channel placed four times.
 layouts:
 	$(MAKE) --no-print-directory channel-final
 	$(MAKE) --no-print-directory CHANNEL_VIEW_STAGE=final channel-views top-final
 
-# What ships is the channel and the top after the functional ECO
-# (eco/eco.mk), which starts from release 1.2's final top. Every step runs,
-# as in CI; the closing line counts them. Steps that share no file run side
-# by side, each at THREADS: the channel's sign-off beside the ECO, and our
-# own checks (one after another) beside the top's sign-off, which needs the
-# channel's run for its levels check. Each step keeps its own log, and the
-# results file takes one line a step.
+# What ships is the channel and the top built from RTL. Every step runs, as
+# in CI; the closing line counts them. Steps that share no file run side by
+# side, each at THREADS: the channel's sign-off and then the top's, which
+# needs the channel's run for its levels check, beside our own checks (one
+# after another). Each step keeps its own log, and the results file takes
+# one line a step.
 SIGNOFF_STEPS := build/signoff_steps
-SHIP_TOP = $(ECO1)/results
+SHIP_TOP = $(TOP)/results
 STEP = STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_step
 
 signoff:
 	rm -f $(SIGNOFF_STEPS)/results.txt
 	$(STEP) layouts $(MAKE) --no-print-directory layouts
-	$(STEP) eco1 $(MAKE) --no-print-directory eco1 & \
-	$(STEP) signoff-channel \
-	  $(SIGNOFF) run signoff/bdd_channel.toml -j $(THREADS) --out build/signoff/bdd_channel & \
-	wait
-	$(STEP) signoff-top \
-	  $(SIGNOFF) run signoff/bdd_top_eco1.toml -j $(THREADS) --out build/signoff/bdd_top_eco1 & \
+	{ $(STEP) signoff-channel \
+	    $(SIGNOFF) run signoff/bdd_channel.toml -j $(THREADS) --out build/signoff/bdd_channel; \
+	  $(STEP) signoff-top \
+	    $(SIGNOFF) run signoff/bdd_top.toml -j $(THREADS) --out build/signoff/bdd_top; } & \
 	$(MAKE) --no-print-directory own-checks & \
 	wait
 	STEP_DIR=$(SIGNOFF_STEPS) scripts/ci_summary
@@ -158,7 +151,7 @@ HANDOFF ?= $(VIEWS_BUILD)/handoff
 RUN ?= unnamed
 CHANNEL_RUN ?= $(RUN)
 
-views: $(if $(filter build,$(VIEWS_BUILD)),layouts eco1)
+views: $(if $(filter build,$(VIEWS_BUILD)),layouts)
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff-check
 

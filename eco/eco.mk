@@ -1,8 +1,12 @@
-# FUNCTIONAL ECO 1
-# The MORE flag of release 1.3, made on release 1.2's final top database.
-# The channels and the released sources stay as they are: the patched
-# sources live in a copy (eco/apply.sh), and every stage below is keyed by
-# the content of what it reads, as the flow's stages are.
+# FUNCTIONAL ECO
+# A functional ECO on the top's final database: the patches eco/*.patch
+# applied to a copy of the sources (eco/apply.sh), the changed registers'
+# cones found by comparing the two syntheses (eco/cones.py), placed beside
+# the cells that they connect to (eco/patch.tcl), routed (eco/route.tcl),
+# repaired and finished. Release 1.3 was made this way (the MORE flag); its
+# patches are part of the sources since release 2.0, so eco/ holds no patch
+# and make eco1 stops until one is written. Every stage is keyed by the
+# content of what it reads, as the flow's stages are.
 ECO1 := build/eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_START := $(TOP)/results/6_final.odb
@@ -41,6 +45,7 @@ $(ECO1)/src.key: FORCE
 	  $(wildcard model/*.py) tb/bdd_tb.v tb/bench_runs.txt tb/run.sh designs/bdd_top.json
 
 $(ECO1)/src.stamp: $(ECO1)/src.key
+	@test -n "$(ECO1_PATCHES)" || { echo "eco1: no patch in eco/ (an ECO starts from eco/*.patch)"; exit 1; }
 	PYTHON=$(PYTHON) eco/apply.sh $(ECO1_SRC)
 	cp $< $@
 

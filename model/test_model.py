@@ -198,15 +198,23 @@ def record_round_trip():
             "last": rng.random() < 0.5,
             "empty": False,
             "exponent": rng.randrange(64),
+            "more": rng.random() < 0.5,
             "reserved": 0,
             "row_q": rng.randrange(256),
             "col_q": rng.randrange(256),
             "value": rng.randrange(-32768, 32768),
         }
         record = model.pack_record(fields["frame"], fields["rank"], fields["last"], fields["empty"],
-                                   fields["exponent"], fields["row_q"], fields["col_q"], fields["value"])
+                                   fields["exponent"], fields["row_q"], fields["col_q"], fields["value"],
+                                   more=fields["more"])
         check(model.unpack_record(record) == fields, "record %016x" % record)
     check(model.pattern_records(0x1234, 7, [], []) == [0x1234000000000000 | (1 << 43) | (1 << 42)], "empty record")
+    check(model.pattern_records(0x1234, 7, [], [], more=True) == [0x1234000000000000 | (1 << 43) | (1 << 42)],
+          "more on an empty record")
+    peaks = [{"value": 100 - rank} for rank in range(16)]
+    refined = [{"row_q": 0, "col_q": 0}] * 16
+    flags = [model.unpack_record(record)["more"] for record in model.pattern_records(1, 0, peaks, refined, more=True)]
+    check(flags == [False] * 15 + [True], "more outside the last record")
 
 
 @test

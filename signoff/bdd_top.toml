@@ -10,6 +10,6 @@ gds = "build/bdd_top/results/6_final.gds"
 
 [[allow]]
 what = "constant_output"
-names = ["pk_data[32]", "pk_data[33]", "pk_data[34]", "pk_data[35]"]
-reason = "Bits 35 to 32 of a peak record are reserved and always 0 (interface specification, record format)."
+names = ["pk_data[32]", "pk_data[33]", "pk_data[34]"]
+reason = "Bits 34 to 32 of a peak record are reserved and always 0 (interface specification, record format)."
 

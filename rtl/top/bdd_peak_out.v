@@ -9,6 +9,7 @@ module bdd_peak_out (
   input  [15:0]  rec_frame,
   input  [3:0]   rec_rank,
   input          rec_last,
+  input          rec_more,
   input  [5:0]   rec_exp,
   input  [5:0]   rec_row,
   input  [5:0]   rec_col,
@@ -38,7 +39,7 @@ module bdd_peak_out (
   assign col_offset   = {6'd0, red_v} + (rec_col_up ? 8'hff : 8'hfe);
   assign row_quarter  = {rec_row, 2'b00} + row_offset;
   assign col_quarter  = {rec_col, 2'b00} + col_offset;
-  assign peak_record  = {rec_frame, rec_rank, rec_last, 1'b0, rec_exp, 4'd0, row_quarter, col_quarter, rec_value};
+  assign peak_record  = {rec_frame, rec_rank, rec_last, 1'b0, rec_exp, rec_last & rec_more, 3'd0, row_quarter, col_quarter, rec_value};
   assign empty_record = {rec_frame, 4'd0, 1'b1, 1'b1, 42'd0};
   assign record       = rec_empty ? empty_record : peak_record;
   assign push         = red_valid | rec_empty;

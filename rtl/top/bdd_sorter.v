@@ -14,6 +14,7 @@ module bdd_sorter (
   input  [3:0]   cand_col_up,
   output         busy,
   output [4:0]   count,
+  output         more,
   input  [3:0]   index,
   output [5:0]   entry_row,
   output [5:0]   entry_col,
@@ -283,9 +284,25 @@ module bdd_sorter (
     end
   end
 
+  // OVERFLOW
+  // A candidate that arrives with all 16 entries in use sets the flag,
+  // whether it is kept or not.
+  reg more_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      more_q <= 1'b0;
+    end else if (clear) begin
+      more_q <= 1'b0;
+    end else if (insert_valid && entry_valid[15]) begin
+      more_q <= 1'b1;
+    end
+  end
+
   assign cand_ready   = ready_q;
   assign busy         = new_valid | insert_valid;
   assign count        = count_q;
+  assign more         = more_q;
   assign entry_row    = entry_row_q[index];
   assign entry_col    = entry_col_q[index];
   assign entry_row_up = entry_row_up_q[index];

@@ -150,6 +150,7 @@ module bdd_top (
   wire         sort_clear;
   wire         sort_busy;
   wire [4:0]   sort_count;
+  wire         sort_more;
   wire [3:0]   sort_index;
   wire [5:0]   sort_row;
   wire [5:0]   sort_col;
@@ -555,6 +556,7 @@ module bdd_top (
     .cand_col_up  (ch_cand_col_up),
     .busy         (sort_busy),
     .count        (sort_count),
+    .more         (sort_more),
     .index        (sort_index),
     .entry_row    (sort_row),
     .entry_col    (sort_col),
@@ -588,6 +590,7 @@ module bdd_top (
     .rec_frame        (rec_frame),
     .rec_rank         (rec_rank),
     .rec_last         (rec_last),
+    .rec_more         (sort_more),
     .rec_exp          (rec_exp),
     .rec_row          (seq_peak_row),
     .rec_col          (seq_peak_col),

@@ -5,9 +5,9 @@ HANDOFF_WORK ?= $(HANDOFF)_work
 HANDOFF_CORNERS := slow fast typ
 HANDOFF_MODES := func shift
 HANDOFF_RUNS = $(RUN)$(if $(filter-out $(RUN),$(CHANNEL_RUN)), with $(CHANNEL_RUN))
-# The top ships from the functional ECO's layout (HANDOFF_TOP = eco1); with
-# HANDOFF_TOP = bdd_top the views come from release 1.2's own top.
-HANDOFF_TOP ?= eco1
+# The top ships from its own layout (HANDOFF_TOP = bdd_top); another build
+# folder under VIEWS_BUILD can be named instead.
+HANDOFF_TOP ?= bdd_top
 handoff_results = $(VIEWS_BUILD)/$(if $(filter bdd_top,$(1)),$(HANDOFF_TOP),$(1))/results
 
 # $(call handoff_session,LOG,SCRIPT) runs one of our scripts in openroad and
