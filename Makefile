@@ -163,3 +163,4 @@ include scripts/handoff/handoff.mk
 -include scripts/clock_report/clock_report.mk scripts/lane_skew/lane_skew.mk
 -include scripts/flat_timing/flat_timing.mk scripts/utilization/utilization.mk
 -include scripts/view_compare/view_compare.mk scripts/gatesim_plant/gatesim_plant.mk
+-include scripts/power_report/power_report.mk

@@ -405,3 +405,25 @@ that the stage does not produce.
      - 0
      - 3,485 top (sign-off)
      - `release-1.3 <release-1.3.rst>`_
+   * - power-1.3
+     - both
+     - d4c8f02 (read only); ``make power-report`` on release 1.3's sign-off power folders
+     - power by class, unit and clock tree, SRAM accesses by phase, load shares; list of changes
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - `power-1.3 <power-1.3.rst>`_
+   * - sram-gate-1
+     - top
+     - 349b9d8 with a gate on each SRAM opened by ``ce_in`` (trial, in a clone); release 1.3's channel views
+     - clock tree and post-tree repair: every SRAM gate's enable setup missed, worst -161.6 ps at SS after the tree (-140.6 ps after repair); not adopted, gates opened by set roles instead
+     - -140.6
+     - -12.65
+     - +15.0 (repair's own report)
+     - n/r
+     - n/r
+     - n/r
+     - `power-1.3 <power-1.3.rst>`_
