@@ -27,6 +27,7 @@
     "rtl/top/bdd_sequencer.v",
     "rtl/top/bdd_sorter.v",
     "rtl/top/bdd_sram_256x128.v",
+    "rtl/top/bdd_sram_clocks.v",
     "rtl/top/bdd_top.v",
     "rtl/top/bdd_xbar.v"
   ],

@@ -923,12 +923,14 @@ three parts from the ``core_clk`` pin on the north edge
   away. The pin stands on the row's axis, so the four branches have one
   length.
 - An H of BUFx24 along the band's north edge feeds eight BUFx12f, one in the
-  16 um gap of each facing SRAM pair, each clocking both macros of the pair.
-- A chain of BUFx24 at the pin delays the register tree and the SRAM H until
-  the top's registers meet the channels' registers at SS, that is the
-  channel pins' arrival plus the channel's mean insertion as its own clock
-  report measures it on the routed channel. A second chain ahead of the SRAM
-  H holds the SRAMs at the top's registers, never later.
+  16 um gap of each facing SRAM pair, each clocking the gates of both macros
+  of the pair.
+- A chain of BUFx24 at the pin delays the register tree until the top's
+  registers meet the channels' registers at SS, that is the channel pins'
+  arrival plus the channel's mean insertion as its own clock report
+  measures it on the routed channel. A second chain at the pin, ahead of
+  the SRAM H alone, holds the SRAM pins ``BDD_SRAM_EARLY`` ahead of the
+  top's registers (see "Clock gates for power").
 - Leaves at the far end of a long branch (the bank select registers in the
   SRAM row's gaps) get a copy of their branch buffer, beside it or halfway
   to them, where that brings them at least 10 ps earlier.
@@ -968,6 +970,71 @@ domain is in reset, so that synchronous resets reach the registers behind
 them. Synchronizers (``bdd_sync``) and reset synchronizers
 (``bdd_reset_sync``) are plain two-flop chains: every reset asserts and
 deasserts on a clock edge of the domain that it clears.
+
+Clock gates for power
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM model charges its clock pin 1.345 pJ on every edge, accessed or
+not, which made the 16 macros' clock pins 45.6 mW of release 1.3's 198.2 mW
+(run power-1.3). Every macro is therefore clocked through a gate of its own
+(``ICGx8DC_ASAP7_75t_R`` in ``bdd_sram_256x128``), opened by the role that
+the schedule gives its set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Clock open while
+   * - frame sets
+     - capturing, the pattern's source, or its destination outside NMS and
+       refinement
+   * - template
+     - a hybrid pass runs, or the block is halted (template load)
+
+``bdd_sram_clocks`` decodes the roles from the sequencer's registers (its
+operation, source and destination sets and busy state, the frame groups'
+capture set and the halted flag) and registers them once more in one flop
+a macro, so that each gate's enable comes from a flop beside it. Requests
+follow a start or a set change by more than a cycle, so the extra register
+costs no access. An assertion in ``bdd_sram_clocks`` requires every
+``sram_ce`` to fall in a cycle with its macro's clock open, and every
+testbench run checks it. The gates open in reset and, through their test
+enable, in shift.
+
+A gate opened by the macro's own ``ce_in`` would save about 19 mW more,
+but the gate's enable setup (94 to 105 ps at SS) comes on top of the
+request decode at a clock pin ahead of the macro's, and the trial missed it
+by 124 to 162 ps at every macro (run sram-gate-1).
+
+In the channel's ``u_refine``, ``u_nms``, ``u_agu`` and ``u_ctrl`` and in
+the top's ``u_apb``, ``u_reduce`` and ``u_sorter``, synthesis puts a clock
+gate in place of the load-enable muxes of every group of at least eight
+flops on one enable (``flow/synth.tcl``, Yosys ``clockgate`` ahead of flop
+mapping). The gate's test enable is joined to the unit's ``test_en``
+(``scan_en | test_mode``), as for the gates of the RTL. Flops whose
+synchronous reset wins over their enable keep their mux, since a closed
+gate would hold off the reset. The RTL has no such gate, so the sign-off's
+RTL and equivalence comparisons hold ``test_mode`` at 0.
+
+The top's SRAM H keeps its own chain of delay buffers at the pin, apart
+from the register tree's, because the gates delay the macro clocks by
+about as much as the register chain. Each gate stands 2 um below its
+macro's clock pin, where the H's pair buffers reach it. The chain grows a
+buffer at a time until the macro pins, behind their gates, are within half
+a buffer of ``BDD_SRAM_EARLY`` (30 ps) ahead of the top's registers.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells for metal-only changes, about 1% of their
+placed cells, made after global placement and after the scan chains are
+stitched (``flow/spares.tcl``). A group is two INVx2, a BUFx4, two
+NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x1 and two DFFHQNx1,
+all RVT, with a TIELOx1 that ties every input, the flops' clocks included.
+The groups stand on a grid over the core, off the macros by 4 um. The gates
+and ties are dont_touch, and the flops are not, since a dont_touch flop
+stops the tree builder. No spare flop is on a scan chain or a clock tree.
+The integration notes list the groups' places.
 
 Channel port budgets
 --------------------

@@ -120,7 +120,7 @@ channel-final: $(CHANNEL)/final.odb
 # does not repeat synthesis. The constraints that the floorplan stage
 # writes key the later stages, since the database does not hold them.
 $(CHANNEL)/synth.key: FORCE
-	@flow/stage_key $@ $(CHANNEL_CONFIG) DESIGN,SYNTHESIS $(CHANNEL_RTL)
+	@flow/stage_key $@ $(CHANNEL_CONFIG) DESIGN,SYNTHESIS $(CHANNEL_RTL) flow/synth.tcl
 
 $(CHANNEL)/synth.v: $(CHANNEL)/synth.key
 	$(call orfs,bdd_channel,$(FLOW_SYNTH_DONT_USE)) do-yosys-canonicalize do-yosys
@@ -141,11 +141,13 @@ $(CHANNEL)/floorplan.odb: $(CHANNEL)/floorplan.key
 
 $(CHANNEL)/global_place.key: $(CHANNEL)/floorplan.odb FORCE
 	@flow/stage_key $@ $(CHANNEL_CONFIG) DESIGN,PLACEMENT $(CHANNEL)/floorplan.odb $(CHANNEL)/floorplan.sdc \
-	  flow/clock_root.tcl flow/scan_stitch.tcl flow/bdd_channel/chains.tcl flow/bdd_channel/capture.tcl
+	  flow/clock_root.tcl flow/scan_stitch.tcl flow/spares.tcl flow/bdd_channel/chains.tcl flow/bdd_channel/capture.tcl \
+	  flow/bdd_channel/post_global_place.tcl
 
 $(CHANNEL)/global_place.odb: $(CHANNEL)/global_place.key
 	$(call orfs,bdd_channel) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(CHANNEL_REPORTS)/scan_chains.txt $(CHANNEL)/scan_chains.txt
+	cp $(CHANNEL_REPORTS)/spares.rpt $(CHANNEL)/spares.rpt
 	cp $(CHANNEL_RESULTS)/3_3_place_gp.odb $@
 
 $(CHANNEL)/place.key: $(CHANNEL)/global_place.odb FORCE
@@ -223,7 +225,7 @@ top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.odb
 
 $(TOP)/synth.key: FORCE
-	@flow/stage_key $@ $(TOP_CONFIG) DESIGN,SYNTHESIS $(TOP_RTL)
+	@flow/stage_key $@ $(TOP_CONFIG) DESIGN,SYNTHESIS $(TOP_RTL) flow/synth.tcl
 
 # The channel is a black box here, taken from its Liberty view.
 $(TOP)/synth.v: $(TOP)/synth.key | $(CHANNEL)/views/bdd_channel.lef
@@ -248,11 +250,13 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.key
 
 $(TOP)/global_place.key: $(TOP)/floorplan.odb FORCE
 	@flow/stage_key $@ $(TOP_CONFIG) DESIGN,PLACEMENT $(TOP)/floorplan.odb $(TOP)/floorplan.sdc \
-	  flow/clock_root.tcl flow/scan_stitch.tcl flow/bdd_top/chains.tcl flow/bdd_top/post_global_place.tcl $(CHANNEL_VIEWS)
+	  flow/clock_root.tcl flow/scan_stitch.tcl flow/spares.tcl flow/bdd_top/chains.tcl flow/bdd_top/post_global_place.tcl \
+	  $(CHANNEL_VIEWS)
 
 $(TOP)/global_place.odb: $(TOP)/global_place.key
 	$(call orfs,bdd_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(TOP_REPORTS)/scan_chains.txt $(TOP)/scan_chains.txt
+	cp $(TOP_REPORTS)/spares.rpt $(TOP)/spares.rpt
 	cp $(TOP_RESULTS)/3_3_place_gp.odb $@
 
 $(TOP)/place.key: $(TOP)/global_place.odb FORCE

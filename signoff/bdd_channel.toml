@@ -74,6 +74,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in and stitched by the flow after synthesis; the RTL only carries the ports."
 
+[[inserted]]
+hold = { test_mode = 0 }
+ports = []
+stage = "synthesis"
+reason = "Synthesis puts clock gates in place of load-enable muxes (flow/synth.tcl), and those gates open on test_mode as the RTL's own gates do, while the RTL's load enables hold their registers."
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
@@ -97,3 +103,19 @@ scheme = "qualified"
 from = ["u_link.u_fifo.entry_q"]
 to = ["u_link.u_fifo.out_data_q"]
 reason = "A FIFO entry is read into core_clk only after the synchronized write pointer has passed it."
+
+# POWER RECOVERY GOALS
+# Release 1.3's channel gave 48,062 synthesized cells, 7,002.6 um2 of
+# placed cells and 19.38 mW. The synthesis clock gates of u_refine, u_nms,
+# u_agu and u_ctrl were expected to save 2.2 mW a channel (run power-1.3).
+[[goal]]
+figure = "synth_cells"
+max = 48061
+
+[[goal]]
+figure = "cell_area_um2"
+max = 7002.6
+
+[[goal]]
+figure = "power_mw"
+max = 17.2

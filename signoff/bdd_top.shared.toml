@@ -179,6 +179,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in and stitched by the flow after synthesis; the RTL only carries the ports."
 
+[[inserted]]
+hold = { test_mode = 0 }
+ports = []
+stage = "synthesis"
+reason = "Synthesis puts clock gates in place of load-enable muxes (flow/synth.tcl), and those gates open on test_mode as the RTL's own gates do, while the RTL's load enables hold their registers."
+
 # COVERAGE EXCLUSIONS
 
 [[coverage.exclude]]

@@ -13,3 +13,16 @@ what = "constant_output"
 names = ["pk_data[32]", "pk_data[33]", "pk_data[34]"]
 reason = "Bits 34 to 32 of a peak record are reserved and always 0 (interface specification, record format)."
 
+
+# POWER RECOVERY GOALS
+# Release 1.3 gave 198.2 mW (run power-1.3). The SRAM gates opened by set
+# roles were expected to save 19 mW, the channels' synthesis gates 8.7 mW
+# and the top's own 0.2 mW. The target is 10% below release 1.3, and the
+# die must not grow past release 1.3's 136,105 um2.
+[[goal]]
+figure = "power_mw"
+max = 178.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 136105

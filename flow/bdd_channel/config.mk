@@ -29,6 +29,12 @@ export SYNTH_ARGS              = -noabc
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# Flops that share an enable in these units get a clock gate in place of
+# their load muxes (flow/synth.tcl).
+export SYNTH_SCRIPT             = $(BDD_FLOW)/synth.tcl
+export BDD_CLOCK_GATE_UNITS     = bdd_nms bdd_refine bdd_agu bdd_channel_ctrl
+export BDD_CLOCK_GATE_MIN_FLOPS = 8
+
 # FLOORPLAN
 # The outline is derived from the scanned netlist's area in the PRE hook.
 export PRE_FLOORPLAN_TCL  = $(BDD_FLOW)/bdd_channel/outline.tcl
@@ -38,17 +44,19 @@ export PDN_TCL            = $(BDD_FLOW)/bdd_channel/pdn.tcl
 export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M6
 export BDD_UTILIZATION    = 0.58
-# The outline at RTL freeze (run channel-9): the scanned netlist's cell
-# area at 58% utilization gave 99.792 x 119.88 um. It stays fixed.
-export BDD_CHANNEL_DIE    = 99.792 119.880
+# The outline at the RTL freeze of release 2.0: the scanned netlist's
+# cell area at 58% utilization gives 99.792 x 112.32 um (release 1.3's
+# freeze, run channel-9, gave 119.88 um). It stays fixed.
+export BDD_CHANNEL_DIE    = 99.792 112.320
 
 # PLACEMENT
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.66
 export PRE_GLOBAL_PLACE_TCL   = $(BDD_FLOW)/bdd_channel/capture.tcl
-export POST_GLOBAL_PLACE_TCL  = $(BDD_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(BDD_FLOW)/bdd_channel/post_global_place.tcl
 export BDD_SCAN_CHAINS        = $(BDD_FLOW)/bdd_channel/chains.tcl
+export BDD_SPARE_SHARE        = 0.01
 
 # CLOCK TREE
 export HOLD_SLACK_MARGIN      = 15

@@ -142,13 +142,14 @@ foreach side {west east} pair [list [lrange $channels 0 1] [lrange $channels 2 3
 
 # SRAM H
 # The macros of a facing pair have their clock pins across one gap, and one
-# buffer in the gap clocks both. The eight pair buffers hang on an H along
-# the band's north edge, fed from core_clk beside the register tree's root.
+# buffer in the gap clocks the two macros' gates, which stand below the
+# pins. The eight pair buffers hang on an H along the band's north edge, fed
+# from core_clk beside the register tree's root.
 set srams [lsort -command {apply {{a b} {
   expr {[lindex [center [$a getBBox]] 0] - [lindex [center [$b getBBox]] 0]}
 }}} $::sram_clock_pins]
 set row_y 1e18
-foreach iterm $srams {
+foreach iterm $::sram_macro_clock_pins {
   set row_y [expr {min($row_y, [[[$iterm getInst] getBBox] yMin])}]
 }
 set h_y [expr {$row_y - 2 * $micron}]
@@ -290,13 +291,14 @@ foreach leaf $leaves {
 utl::info FLW 962 "Far sinks: $far_leaves leaves gave their far registers a copy of their buffer"
 
 # BALANCE
-# The register tree and the SRAM H share a chain at the pin, which holds
-# the top's registers at the channels' registers at SS: the channel pins'
-# arrival plus the channel's own insertion. The SRAM H then gets a chain of
-# its own until it is BDD_SRAM_EARLY ahead of the top's registers, never
-# less.
+# A chain at the pin holds the top's registers at the channels' registers
+# at SS: the channel pins' arrival plus the channel's own insertion. The
+# SRAM H gets a chain of its own until the macro clock pins, behind their
+# gates, are BDD_SRAM_EARLY ahead of the top's registers. The gates delay
+# the H by about as much as the register chain, so the two chains are kept
+# apart.
 set channel_pins [sta_pins $channels]
-set sram_pins [sta_pins $srams]
+set sram_pins [sta_pins $::sram_macro_clock_pins]
 proc offsets {channel_pins register_pins sram_pins corner} {
   estimate_parasitics -placement
   set channels [expr {[dict get [clock_arrival $channel_pins] $corner] + [channel_insertion $corner]}]
@@ -307,24 +309,27 @@ proc offsets {channel_pins register_pins sram_pins corner} {
 
 lassign [offsets $channel_pins $register_pins $sram_pins $slow] registers_early srams_early
 set step [expr {round(max(0, $registers_early) / 27e-12)}]
-delay_chain core_clk_delay $core_net $step $port_x [expr {$port_y - 6 * $micron}] core_clk_trunk0
+delay_chain core_clk_delay $core_net $step $port_x [expr {$port_y - 6 * $micron}] {core_clk_trunk0 sram_clock}
 lassign [offsets $channel_pins $register_pins $sram_pins $slow] registers_early srams_early
 if {$registers_early > 13.5e-12} {
-  delay_chain core_clk_delay$step $core_net 1 $port_x [expr {$port_y - 6 * $micron}] core_clk_trunk0
+  delay_chain core_clk_delay$step $core_net 1 $port_x [expr {$port_y - 6 * $micron}] {core_clk_trunk0 sram_clock}
   incr step
   lassign [offsets $channel_pins $register_pins $sram_pins $slow] registers_early srams_early
 }
 
-set sram_step [expr {int(max(0, $srams_early - $::env(BDD_SRAM_EARLY) * 1e-12) / 27e-12)}]
+# The chain stands at the pin, so that core_clk stays a short net, and
+# grows a buffer at a time to the nearest whole buffer.
 set sram_root [[$block findInst sram_clock] findITerm A]
 set feed [$sram_root getNet]
-for {set index 0} {$index < $sram_step} {incr index} {
-  set feed [clock_buffer sram_clock_delay$index $feed [lindex [center [[$block findInst sram_clock] getBBox]] 0] $h_y]
+set sram_step 0
+while {$srams_early - $::env(BDD_SRAM_EARLY) * 1e-12 > 10e-12 && $sram_step < 20} {
+  set feed [clock_buffer sram_clock_delay$sram_step $feed $port_x [expr {$port_y - 6 * $micron}]]
+  $sram_root disconnect
+  $sram_root connect $feed
+  incr sram_step
+  lassign [offsets $channel_pins $register_pins $sram_pins $slow] registers_early srams_early
 }
-$sram_root disconnect
-$sram_root connect $feed
-lassign [offsets $channel_pins $register_pins $sram_pins $slow] registers_early srams_early
-utl::info FLW 958 [format "Balance at %s: %d buffers ahead of the registers and SRAMs, %d more ahead of the SRAMs; registers %.1f ps before the channels' registers, SRAMs %.1f ps before the registers" \
+utl::info FLW 958 [format "Balance at %s: %d buffers ahead of the registers, %d ahead of the SRAMs; registers %.1f ps before the channels' registers, SRAMs %.1f ps before the registers" \
   $slow $step $sram_step [expr {$registers_early * 1e12}] [expr {$srams_early * 1e12}]]
 
 # ARRIVALS BY SINK GROUP

@@ -41,6 +41,12 @@ export SYNTH_ARGS              = -noabc
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
+# Clock gates in place of load muxes (flow/synth.tcl), in the units that
+# already take the test enable.
+export SYNTH_SCRIPT             = $(BDD_FLOW)/synth.tcl
+export BDD_CLOCK_GATE_UNITS     = bdd_apb_regs bdd_reduce bdd_sorter
+export BDD_CLOCK_GATE_MIN_FLOPS = 8
+
 # FLOORPLAN
 # The die follows from the channel row, the band's cut count and the SRAM
 # row, all worked out in the PRE hook. Our own script places the macros
@@ -59,6 +65,7 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.45
 export POST_GLOBAL_PLACE_TCL  = $(BDD_FLOW)/bdd_top/post_global_place.tcl
+export BDD_SPARE_SHARE        = 0.01
 export BDD_SCAN_CHAINS        = $(BDD_FLOW)/bdd_top/chains.tcl
 
 # CLOCK TREE
@@ -67,13 +74,12 @@ export SETUP_SLACK_MARGIN     = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(BDD_FLOW)/bdd_top/pre_cts.tcl
 export POST_CTS_TCL           = $(BDD_FLOW)/bdd_top/post_cts.tcl
-# How far ahead of the top's registers the SRAM clocks stand, in ps (at
-# most 40, within the block's skew). It shares the margin between the bank
-# reads and the requests. At 30 on top-15 the reads missed by 34.5 ps at
-# SS, most of it the channel's read-data hold buffers; the channel now
-# clocks those registers on a branch of their own that needs none, and
-# the requests take the margin back.
-export BDD_SRAM_EARLY         = 10
+# How far ahead of the top's registers the SRAM clocks stand, in ps, to
+# within half a chain buffer. It shares the margin between the bank reads
+# and the requests, and the SRAM pins are the block's earliest sinks, so it
+# adds to the skew. Release 1.3 came out 36.8 ps ahead (skew 94.0 ps), with
+# the bank reads and the requests within 4 ps of each other in flat timing.
+export BDD_SRAM_EARLY         = 30
 
 # ROUTING
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

@@ -30,3 +30,6 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 utl::info FLW 961 "Moved $moved output port buffers beside their pins"
+
+# SPARE CELLS
+source $::env(BDD_FLOW)/spares.tcl

@@ -5,23 +5,61 @@ source $::env(BDD_FLOW)/pre_cts.tcl
 # on it, the tree builder put both on one macro tree, balanced the SRAMs to
 # the channels' internal insertion and clocked them about 130 ps after the
 # channels' registers (run top-13). The channels get a trunk of their own
-# and the SRAMs hang on the register tree, both in clock_tree.tcl.
+# and the SRAMs hang on the register tree, both in clock_tree.tcl. Each SRAM
+# is clocked through its own gate, so the gate's clock pin comes off
+# core_clk in its place.
 set block [ord::get_db_block]
 set core_net [[$block findBTerm core_clk] getNet]
+set micron [$block getDbUnitsPerMicron]
 set ::channel_clock_pins {}
 set ::sram_clock_pins {}
+set ::sram_macro_clock_pins {}
 foreach iterm [$core_net getITerms] {
-  set master [[$iterm getInst] getMaster]
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
   if {[$master getName] eq "bdd_channel"} {
     lappend ::channel_clock_pins $iterm
-  } elseif {[$master isBlock]} {
+    continue
+  }
+  if {![string match ICG* [$master getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set macro_pins {}
+  foreach load [$gated getITerms] {
+    if {![$load isOutputSignal] && [[[$load getInst] getMaster] isBlock]} {
+      lappend macro_pins $load
+    }
+  }
+  if {[llength $macro_pins] == 1 && [llength [$gated getITerms]] == 2} {
     lappend ::sram_clock_pins $iterm
+    lappend ::sram_macro_clock_pins [lindex $macro_pins 0]
+  }
+}
+foreach iterm [$core_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] && [$master getName] ne "bdd_channel"} {
+    utl::error FLW 950 "SRAM [[$iterm getInst] getName] is clocked from core_clk without its gate"
   }
 }
 if {[llength $::channel_clock_pins] != 4 || [llength $::sram_clock_pins] != 16} {
-  utl::error FLW 951 "core_clk reaches [llength $::channel_clock_pins] channels and [llength $::sram_clock_pins] SRAMs, 4 and 16 expected"
+  utl::error FLW 951 "core_clk reaches [llength $::channel_clock_pins] channels and [llength $::sram_clock_pins] SRAM gates, 4 and 16 expected"
 }
+
+# SRAM GATES
+# Each gate stands just below its macro's clock pin, so that the gated net
+# is a short stub and the H reaches the gates where it reached the pins.
+foreach gate_pin $::sram_clock_pins macro_pin $::sram_macro_clock_pins {
+  set gate [$gate_pin getInst]
+  set pin_box [$macro_pin getBBox]
+  set macro_box [[$macro_pin getInst] getBBox]
+  set site [expr {round(0.054 * $micron)}]
+  set width [[$gate getMaster] getWidth]
+  set x [expr {(([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2) / $site * $site}]
+  set y [expr {[$macro_box yMin] - 2 * $micron}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+}
+
 foreach iterm [concat $::channel_clock_pins $::sram_clock_pins] {
   $iterm disconnect
 }
-utl::info FLW 952 "Took 4 channel and 16 SRAM clock pins off core_clk ahead of the tree"
+utl::info FLW 952 "Took 4 channel clock pins and 16 SRAM gate clock pins off core_clk ahead of the tree"

@@ -175,6 +175,7 @@ module bdd_channel #(
   bdd_agu u_agu (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
+    .test_en       (test_en),
     .hold          (hold_agu),
     .channel       (seq_channel),
     .start         (agu_start),
@@ -281,6 +282,7 @@ module bdd_channel #(
   bdd_nms u_nms (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
+    .test_en     (test_en),
     .hold        (hold_nms),
     .start       (nms_start),
     .channel     (seq_channel),
@@ -321,6 +323,7 @@ module bdd_channel #(
   ) u_refine (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
+    .test_en    (test_en),
     .hold       (hold_refine),
     .start      (ref_start),
     .channel    (seq_channel),
@@ -353,6 +356,7 @@ module bdd_channel #(
   ) u_ctrl (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .test_en         (test_en),
     .channel         (seq_channel),
     .seq_start       (seq_start),
     .seq_op          (seq_op),

@@ -4,6 +4,7 @@ module bdd_channel_ctrl #(
 ) (
   input                        clk,
   input                        rst_n,
+  input                        test_en,   // clock gates made in synthesis
   input  [1:0]                 channel,
 
   // SEQUENCER

@@ -2,6 +2,7 @@
 module bdd_nms (
   input          clk,
   input          rst_n,
+  input          test_en,   // clock gates made in synthesis
   input          hold,
   input          start,
   input  [1:0]   channel,

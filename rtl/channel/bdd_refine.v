@@ -4,6 +4,7 @@ module bdd_refine #(
 ) (
   input                         clk,
   input                         rst_n,
+  input                         test_en,   // clock gates made in synthesis
   input                         hold,
   input                         start,
   input  [1:0]                  channel,

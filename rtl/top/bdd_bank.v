@@ -1,7 +1,9 @@
 // One SRAM bank: a macro for each frame set and the template, with the set select.
 module bdd_bank (
   input          clk,
-  input  [3:0]   ce,         // by set code
+  input          test_en,
+  input  [3:0]   clock_en,   // by set code
+  input  [3:0]   ce,
   input  [3:0]   we,
   input  [31:0]  addr,
   input  [127:0] wdata,      // frame sets
@@ -17,39 +19,47 @@ module bdd_bank (
 
   // MACROS
   bdd_sram_256x128 u_sram0 (
-    .clk   (clk),
-    .ce    (ce[0]),
-    .we    (we[0]),
-    .addr  (addr[7:0]),
-    .wdata (wdata),
-    .rdata (macro_rdata[127:0])
+    .clk      (clk),
+    .test_en  (test_en),
+    .clock_en (clock_en[0]),
+    .ce       (ce[0]),
+    .we       (we[0]),
+    .addr     (addr[7:0]),
+    .wdata    (wdata),
+    .rdata    (macro_rdata[127:0])
   );
 
   bdd_sram_256x128 u_sram1 (
-    .clk   (clk),
-    .ce    (ce[1]),
-    .we    (we[1]),
-    .addr  (addr[15:8]),
-    .wdata (wdata),
-    .rdata (macro_rdata[255:128])
+    .clk      (clk),
+    .test_en  (test_en),
+    .clock_en (clock_en[1]),
+    .ce       (ce[1]),
+    .we       (we[1]),
+    .addr     (addr[15:8]),
+    .wdata    (wdata),
+    .rdata    (macro_rdata[255:128])
   );
 
   bdd_sram_256x128 u_sram2 (
-    .clk   (clk),
-    .ce    (ce[2]),
-    .we    (we[2]),
-    .addr  (addr[23:16]),
-    .wdata (wdata),
-    .rdata (macro_rdata[383:256])
+    .clk      (clk),
+    .test_en  (test_en),
+    .clock_en (clock_en[2]),
+    .ce       (ce[2]),
+    .we       (we[2]),
+    .addr     (addr[23:16]),
+    .wdata    (wdata),
+    .rdata    (macro_rdata[383:256])
   );
 
   bdd_sram_256x128 u_sram3 (
-    .clk   (clk),
-    .ce    (ce[3]),
-    .we    (we[3]),
-    .addr  (addr[31:24]),
-    .wdata (tmpl_wdata),
-    .rdata (macro_rdata[511:384])
+    .clk      (clk),
+    .test_en  (test_en),
+    .clock_en (clock_en[3]),
+    .ce       (ce[3]),
+    .we       (we[3]),
+    .addr     (addr[31:24]),
+    .wdata    (tmpl_wdata),
+    .rdata    (macro_rdata[511:384])
   );
 
   // SET SELECT

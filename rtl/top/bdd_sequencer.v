@@ -6,6 +6,7 @@ module bdd_sequencer (
   input  [31:0]  cfg_threshold,
   input  [6:0]   cfg_power,
   output         st_halted,
+  output         busy,
   output [15:0]  st_frames,
   output [15:0]  st_drops,
   output [15:0]  st_patterns,
@@ -412,6 +413,7 @@ module bdd_sequencer (
   end
 
   // OUTPUTS
+  assign busy            = state != STATE_IDLE;
   assign seq_start       = start_q;
   assign seq_op          = op;
   assign seq_pass        = pass;

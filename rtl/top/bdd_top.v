@@ -179,6 +179,7 @@ module bdd_top (
   wire [7:0]   tmpl_wr_addr;
   wire [127:0] tmpl_wr_data;
   wire         st_halted;
+  wire         sequencer_busy;
   wire [15:0]  st_frames;
   wire [15:0]  st_drops;
   wire [15:0]  st_patterns;
@@ -187,6 +188,7 @@ module bdd_top (
 
   // MEMORY SIGNALS
   wire [15:0]   sram_ce;
+  wire [15:0]   sram_clock_en;
   wire [15:0]   sram_we;
   wire [127:0]  sram_addr;
   wire [511:0]  bank_wdata;
@@ -447,6 +449,8 @@ module bdd_top (
 
   bdd_bank u_bank0 (
     .clk        (core_clk),
+    .test_en    (test_en),
+    .clock_en   (sram_clock_en[3:0]),
     .ce         (sram_ce[3:0]),
     .we         (sram_we[3:0]),
     .addr       (sram_addr[31:0]),
@@ -457,6 +461,8 @@ module bdd_top (
 
   bdd_bank u_bank1 (
     .clk        (core_clk),
+    .test_en    (test_en),
+    .clock_en   (sram_clock_en[7:4]),
     .ce         (sram_ce[7:4]),
     .we         (sram_we[7:4]),
     .addr       (sram_addr[63:32]),
@@ -467,6 +473,8 @@ module bdd_top (
 
   bdd_bank u_bank2 (
     .clk        (core_clk),
+    .test_en    (test_en),
+    .clock_en   (sram_clock_en[11:8]),
     .ce         (sram_ce[11:8]),
     .we         (sram_we[11:8]),
     .addr       (sram_addr[95:64]),
@@ -477,12 +485,28 @@ module bdd_top (
 
   bdd_bank u_bank3 (
     .clk        (core_clk),
+    .test_en    (test_en),
+    .clock_en   (sram_clock_en[15:12]),
     .ce         (sram_ce[15:12]),
     .we         (sram_we[15:12]),
     .addr       (sram_addr[127:96]),
     .wdata      (bank_wdata[511:384]),
     .tmpl_wdata (tmpl_wr_data),
     .rd_data    (bank_rd_data[511:384])
+  );
+
+  // SRAM CLOCK ENABLES
+  bdd_sram_clocks u_sram_clocks (
+    .clk      (core_clk),
+    .rst_n    (reset_sequencer_n),
+    .halted   (st_halted),
+    .busy     (sequencer_busy),
+    .op       (seq_op),
+    .src_set  (seq_src_set),
+    .dst_set  (seq_dst_set),
+    .cap_set  (seq_cap_set),
+    .sram_ce  (sram_ce),
+    .clock_en (sram_clock_en)
   );
 
   // SEQUENCER
@@ -493,6 +517,7 @@ module bdd_top (
     .cfg_threshold    (cfg_threshold),
     .cfg_power        (cfg_power),
     .st_halted        (st_halted),
+    .busy             (sequencer_busy),
     .st_frames        (st_frames),
     .st_drops         (st_drops),
     .st_patterns      (st_patterns),
