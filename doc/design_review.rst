@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed twice, each time from the requirements and the plan
-alone, by working concrete cases through it. Each finding below has its failing case, its severity, the fix now in
+alone, and its power recovery for release 2.0 once more, by working concrete cases through it. Each finding below has its failing case, its severity, the fix now in
 the specification (or the reason for none) and the test or run that covers
 it. Test names are runs of ``tb/bdd_tb.v`` (``+test=NAME``) unless another
 file is named.
@@ -184,3 +184,67 @@ Second review
      - HALTED is RUN clear and no pattern in progress, synchronized to
        ``pclk`` and readable; template writes are refused until then.
      - ``template_regs``
+
+Power recovery review
+---------------------
+
+This review covered the plan's clock gates for power, the spare cells, the
+top tree's separate SRAM chain and the channel outline derived again at
+58%, with the RTL and flow scripts that they name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Synthesis gated the 128 read-data port registers (``u_ctrl/data_q``)
+       on ``!hold_late``, and the read-data branch then moved their clock
+       pins off the gate, so they loaded in every cycle and took the
+       macro's unknown word in the cycle after a hold.
+     - high
+     - The registers keep their load muxes (``BDD_CLOCK_GATE_OFF``), and the
+       read-data branch stops with FLW-957 on a register clocked through a
+       gate.
+     - FLW-957 seen on the channel's placed database of the first build;
+       gate-level runs on the final channel netlist (sign-off gatesim)
+   * - P2
+     - The spare flops, with their clocks tied low, failed the flow's own
+       checks at global placement (70 unclocked register pins, 70 flops
+       without scan).
+     - high
+     - Both checks leave out flops named as spares whose clock is on their
+       group's tie net, and count them.
+     - ``make channel-ci`` in CI
+   * - P3
+     - Rounding the SRAM lead to the nearest chain buffer allowed up to
+       43.5 ps, which with release 1.3's other terms comes to about 100.6 ps
+       of skew over the block against the limit of 100 ps.
+     - medium
+     - The chain grows until the lead is at most ``BDD_SRAM_EARLY`` (30 ps),
+       and the tree stage stops with FLW-963 if the SRAM pins come later
+       than the top's registers.
+     - ``make clock-report``
+   * - P4
+     - The gates stood below the macros, 85 um from the clock pins at the
+       macros' north ends, so each gated net was a long wire, not a stub.
+     - low
+     - Each gate stands in the pair's gap beside its macro's clock pin, and
+       its enable register beside it (``flow/bdd_top/pre_cts.tcl``).
+     - the top's clock tree stage
+   * - P5
+     - The plan still gave the old channel outline of 99.792 x 119.88 um.
+     - low
+     - The RTL freeze section gives release 2.0's derivation.
+     - ``doc/plan.rst``
+
+The review found no access that falls in a cycle with its macro's clock
+closed: capture writes, template writes, pattern starts, pass changes,
+NMS and refinement, holds, stalls, the release, a core reset alone and the
+``slow_core`` rate were worked through. The gates open in shift and in
+reset, and the synthesis gates keep every synchronous reset.
+

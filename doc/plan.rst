@@ -706,7 +706,17 @@ settings, and ``flow/bdd_channel/outline.tcl`` only reports what the 58%
 derivation would give beside it. On channel-12 both agree (core utilization
 58.0%).
 
-Changes after the freeze:
+Release 2.0 freezes the RTL again, after the power recovery's changes
+(run power-1.3 and "Clock gates for power"): the SRAM gates and their
+enables, the test enables of the four channel units that synthesis gates,
+and the sequencer's busy output. The channel's outline is derived again
+from the scanned netlist of that freeze: 6,257.4 um2 of cells (44,148
+cells before scan) at 58% of a core 97.632 um wide take 410 rows, so the
+channel is 99.792 x 112.86 um (11,262 um2, 57.9% of the core), and it
+stays so. The top's outline follows the channel's height, since the
+channel row, the band and the SRAM row are stacked.
+
+Changes after the first freeze:
 
 - The read data of the APB slave (``prdata_q``) is cleared by ``presetn``.
   The top's pclk scan chain ends on one of its flops, and the reset X-check

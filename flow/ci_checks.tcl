@@ -47,10 +47,19 @@ estimate_parasitics -placement
 # UNCONSTRAINED ENDPOINTS
 # The asynchronous resets have no input delay on purpose. OpenSTA counts
 # the synchronizer stages that they reach as unconstrained, so an endpoint
-# passes when a maximum delay bounds the paths into it.
+# passes when a maximum delay bounds the paths into it. Spare flops have
+# their clocks tied low by their group's tie cell (flow/spares.tcl).
+proc spare_pin {pin} {
+  set net [[sta::sta_to_db_pin [sta::find_pin $pin]] getNet]
+  return [expr {[regexp {^spare\d+_\d+/} $pin] && $net ne "NULL" && [string match spare*_tie_lo [$net getName]]}]
+}
+
 foreach error [sta::check_timing_cmd 0 1 1 1 1 1 1] {
   set open {}
   foreach pin [lrange $error 1 end] {
+    if {[spare_pin $pin]} {
+      continue
+    }
     set ends [find_timing_paths -to [sta::find_pin $pin] -path_delay max]
     if {![llength $ends] || ![[lindex $ends 0] is_path_delay]} {
       lappend open $pin

@@ -34,7 +34,10 @@ proc object_count {selection} {
 # ahead of the pass itself. clockgate leaves SE open: it is joined to the
 # unit's test_en input, so that every new gate opens in shift as the RTL
 # gates do. Flops whose synchronous reset wins over the enable stay with
-# their load mux, since a closed gate would block the reset.
+# their load mux, since a closed gate would block the reset. So do the
+# flops named in BDD_CLOCK_GATE_OFF (UNIT:NAME), whose clock pins a later
+# stage moves to a branch of their own: their enables go back into muxes
+# first, since clockgate takes whole modules only.
 proc dfflibmap {args} {
   set icg ICGx1_ASAP7_75t_R
   set enable_flops {t:$_DFFE_* t:$_SDFFE_* t:$_SDFFCE_*}
@@ -45,6 +48,12 @@ proc dfflibmap {args} {
     yosys cd $module
     set before [cell_list $module t:$icg]
     set enables [object_count $enable_flops]
+    foreach entry $::env(BDD_CLOCK_GATE_OFF) {
+      lassign [split $entry :] unit flops
+      if {$module eq $unit || [string match "\$paramod\\\\$unit\\\\*" $module]} {
+        dffunmap -ce-only c:$flops
+      }
+    }
     clockgate -pos $icg ENA:CLK:GCLK -min_net_size $::env(BDD_CLOCK_GATE_MIN_FLOPS)
 
     set index 0

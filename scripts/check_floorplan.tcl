@@ -309,13 +309,25 @@ foreach load [signal_loads $scan_enable] {
     set enabled([[$load getInst] getName]) 1
   }
 }
+# Spare flops stay plain and outside the chains, with D and CLK on their
+# group's tie net (flow/spares.tcl).
+proc spare_flop {inst} {
+  set clock [[$inst findITerm CLK] getNet]
+  return [expr {[regexp {^spare\d+_\d+$} [$inst getName]] && $clock ne "NULL" && [string match spare*_tie_lo [$clock getName]]}]
+}
+
 set flops 0
 set plain 0
+set spares 0
 set unchained 0
 set loose_enable 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^(DFF|ASYNC)} $master]} {
+    if {[spare_flop $inst]} {
+      incr spares
+      continue
+    }
     incr plain
   }
   if {![string match SDF* $master]} {
@@ -336,7 +348,7 @@ foreach {count message} [list $plain "flops without scan" $unchained "scan flops
   }
 }
 if {[llength $scan_chains] == 3 && !$plain && !$unchained && !$loose_enable} {
-  pass "$flops scan flops in 3 chains, every scan enable on scan_en"
+  pass "$flops scan flops in 3 chains, every scan enable on scan_en; $spares spare flops tied off"
 }
 
 if {$failures} {

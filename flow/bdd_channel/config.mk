@@ -34,6 +34,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_SCRIPT             = $(BDD_FLOW)/synth.tcl
 export BDD_CLOCK_GATE_UNITS     = bdd_nms bdd_refine bdd_agu bdd_channel_ctrl
 export BDD_CLOCK_GATE_MIN_FLOPS = 8
+# The read-data port registers move to their own clock branch after the
+# tree (read_clock.tcl), which a gate would not follow.
+export BDD_CLOCK_GATE_OFF       = bdd_channel_ctrl:data_q*
 
 # FLOORPLAN
 # The outline is derived from the scanned netlist's area in the PRE hook.
@@ -45,9 +48,9 @@ export MIN_ROUTING_LAYER  = M2
 export MAX_ROUTING_LAYER  = M6
 export BDD_UTILIZATION    = 0.58
 # The outline at the RTL freeze of release 2.0: the scanned netlist's
-# cell area at 58% utilization gives 99.792 x 112.32 um (release 1.3's
+# cell area at 58% utilization gives 99.792 x 112.86 um (release 1.3's
 # freeze, run channel-9, gave 119.88 um). It stays fixed.
-export BDD_CHANNEL_DIE    = 99.792 112.320
+export BDD_CHANNEL_DIE    = 99.792 112.860
 
 # PLACEMENT
 export GPL_TIMING_DRIVEN      = 1

@@ -30,6 +30,20 @@ if {[llength $registers] != 128} {
   utl::error FLW 951 "Found [llength $registers] read-data port registers, 128 expected"
 }
 
+# A register behind a clock gate would lose its gate on the new branch.
+foreach inst $registers {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      utl::error FLW 957 "Read-data port register [$inst getName] is clocked through the gate [$driver getName]"
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+}
+
 set root [[$block findBTerm core_clk] getNet]
 set root_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set site [expr {round(0.054 * $micron)}]

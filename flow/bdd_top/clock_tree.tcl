@@ -294,9 +294,9 @@ utl::info FLW 962 "Far sinks: $far_leaves leaves gave their far registers a copy
 # A chain at the pin holds the top's registers at the channels' registers
 # at SS: the channel pins' arrival plus the channel's own insertion. The
 # SRAM H gets a chain of its own until the macro clock pins, behind their
-# gates, are BDD_SRAM_EARLY ahead of the top's registers. The gates delay
-# the H by about as much as the register chain, so the two chains are kept
-# apart.
+# gates, are at most BDD_SRAM_EARLY ahead of the top's registers. The gates
+# delay the H by about as much as the register chain, so the two chains are
+# kept apart.
 set channel_pins [sta_pins $channels]
 set sram_pins [sta_pins $::sram_macro_clock_pins]
 proc offsets {channel_pins register_pins sram_pins corner} {
@@ -318,16 +318,20 @@ if {$registers_early > 13.5e-12} {
 }
 
 # The chain stands at the pin, so that core_clk stays a short net, and
-# grows a buffer at a time to the nearest whole buffer.
+# grows a buffer at a time until the lead is BDD_SRAM_EARLY or less. The
+# SRAM pins are the block's earliest sinks, so the lead adds to the skew.
 set sram_root [[$block findInst sram_clock] findITerm A]
 set feed [$sram_root getNet]
 set sram_step 0
-while {$srams_early - $::env(BDD_SRAM_EARLY) * 1e-12 > 10e-12 && $sram_step < 20} {
+while {$srams_early > $::env(BDD_SRAM_EARLY) * 1e-12 && $sram_step < 20} {
   set feed [clock_buffer sram_clock_delay$sram_step $feed $port_x [expr {$port_y - 6 * $micron}]]
   $sram_root disconnect
   $sram_root connect $feed
   incr sram_step
   lassign [offsets $channel_pins $register_pins $sram_pins $slow] registers_early srams_early
+}
+if {$srams_early < 0} {
+  utl::error FLW 963 [format "The SRAM clock pins come %.1f ps after the top's registers" [expr {-$srams_early * 1e12}]]
 }
 utl::info FLW 958 [format "Balance at %s: %d buffers ahead of the registers, %d ahead of the SRAMs; registers %.1f ps before the channels' registers, SRAMs %.1f ps before the registers" \
   $slow $step $sram_step [expr {$registers_early * 1e12}] [expr {$srams_early * 1e12}]]

@@ -46,6 +46,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_SCRIPT             = $(BDD_FLOW)/synth.tcl
 export BDD_CLOCK_GATE_UNITS     = bdd_apb_regs bdd_reduce bdd_sorter
 export BDD_CLOCK_GATE_MIN_FLOPS = 8
+export BDD_CLOCK_GATE_OFF       =
 
 # FLOORPLAN
 # The die follows from the channel row, the band's cut count and the SRAM
@@ -74,11 +75,11 @@ export SETUP_SLACK_MARGIN     = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(BDD_FLOW)/bdd_top/pre_cts.tcl
 export POST_CTS_TCL           = $(BDD_FLOW)/bdd_top/post_cts.tcl
-# How far ahead of the top's registers the SRAM clocks stand, in ps, to
-# within half a chain buffer. It shares the margin between the bank reads
-# and the requests, and the SRAM pins are the block's earliest sinks, so it
-# adds to the skew. Release 1.3 came out 36.8 ps ahead (skew 94.0 ps), with
-# the bank reads and the requests within 4 ps of each other in flat timing.
+# How far ahead of the top's registers the SRAM clocks stand at most, in
+# ps, less at most one chain buffer (about 20 ps). It shares the margin
+# between the bank reads and the requests, and the SRAM pins are the
+# block's earliest sinks, so it adds to the skew. Release 1.3 came out
+# 36.8 ps ahead (skew 94.0 ps).
 export BDD_SRAM_EARLY         = 30
 
 # ROUTING

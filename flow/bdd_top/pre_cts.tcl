@@ -45,18 +45,33 @@ if {[llength $::channel_clock_pins] != 4 || [llength $::sram_clock_pins] != 16} 
 }
 
 # SRAM GATES
-# Each gate stands just below its macro's clock pin, so that the gated net
-# is a short stub and the H reaches the gates where it reached the pins.
+# Each gate stands in its pair's gap beside its macro's clock pin, so that
+# the gated net is a short stub and the H reaches the gates where it
+# reached the pins. The gate's enable register stands beside the gate.
+set site [expr {round(0.054 * $micron)}]
+set row [expr {round(0.27 * $micron)}]
 foreach gate_pin $::sram_clock_pins macro_pin $::sram_macro_clock_pins {
   set gate [$gate_pin getInst]
   set pin_box [$macro_pin getBBox]
   set macro_box [[$macro_pin getInst] getBBox]
-  set site [expr {round(0.054 * $micron)}]
   set width [[$gate getMaster] getWidth]
-  set x [expr {(([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2) / $site * $site}]
-  set y [expr {[$macro_box yMin] - 2 * $micron}]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+    set x [expr {[$macro_box xMax] + $micron / 2}]
+  } else {
+    set x [expr {[$macro_box xMin] - $micron / 2 - $width}]
+  }
+  set x [expr {$x / $site * $site}]
+  set y [expr {$pin_y / $row * $row}]
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
+  set enable [[[$gate findITerm ENA] getNet] getFirstOutput]
+  if {$enable eq "NULL" || ![string match SDF* [[[$enable getInst] getMaster] getName]]} {
+    utl::error FLW 949 "The gate [$gate getName] has no enable register"
+  }
+  [$enable getInst] setLocation $x [expr {$y - $row}]
+  [$enable getInst] setPlacementStatus PLACED
 }
 
 foreach iterm [concat $::channel_clock_pins $::sram_clock_pins] {
