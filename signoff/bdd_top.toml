@@ -26,3 +26,12 @@ max = 178.0
 [[goal]]
 figure = "die_area_um2"
 max = 136105
+
+# SRAM CLOCK GATES
+# The gates change no port, so the testbench alone cannot see a gate held
+# open. This bench wraps it with a check of every macro's clock against the
+# set roles of the plan ("Clock gates for power").
+[[extra_bench]]
+top = "sram_clock_tb"
+files = ["tb/bdd_tb.v", "tests/sram_clocks/sram_clock_tb.v"]
+plusargs = ["+test=basic", "+test=template_regs", "+test=resets_alone", "+test=workload"]
