@@ -218,6 +218,40 @@ set ::env(HOLD_SLACK_MARGIN) [expr {[info exists ::env(BDD_ECO_HOLD_MARGIN)] ? $
 set ::env(SKIP_BUFFER_REMOVAL) 1
 set ::env(SETUP_MOVE_SEQUENCE) "sizeup,swap,vt_swap"
 repair_design_helper
+
+# SLEW SWAPS
+# repair_design counted a 70-load net at 0.33 ns of slew as repaired and
+# changed nothing (channel-15, sign-off limit 0.32 ns). The driver of a net
+# still over the limit at either corner takes the next faster threshold
+# voltage of its own footprint, which needs no new routing. A buffer split
+# off such a net was legalized against a flop whose scan pin then had no
+# access point (DRT-1231).
+set swap_drivers {}
+dict for {corner label} $corner_names {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes $corner
+  foreach line [split [sta::redirect_string_end] \n] {
+    if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)$} $line -> pin_name]} continue
+    set net [[sta::sta_to_db_pin [sta::find_pin $pin_name]] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} continue
+    set driver [[$net getFirstOutput] getInst]
+    if {[lsearch -exact $swap_drivers $driver] < 0} {
+      lappend swap_drivers $driver
+    }
+  }
+}
+set swaps 0
+foreach driver $swap_drivers {
+  set name [[$driver getMaster] getName]
+  if {[regsub {_ASAP7_75t_L$} $name _ASAP7_75t_SL faster] || [regsub {_ASAP7_75t_R$} $name _ASAP7_75t_L faster]} {
+    set master [[ord::get_db] findMaster $faster]
+    if {$master ne "NULL" && [$master getWidth] == [[$driver getMaster] getWidth]} {
+      $driver swapMaster $master
+      incr swaps
+    }
+  }
+}
+utl::info FLW 983 "Slew swaps: $swaps of [llength $swap_drivers] drivers of nets over the slew limit moved to a faster threshold voltage"
 # A net that a repair touches is estimated from placement from then on,
 # which reads a long routed net short: on top-16 the repair read +25.3 ps
 # and the routed result -6.6 ps. With BDD_ECO_SETUP_ROUNDS above one, the

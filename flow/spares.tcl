@@ -33,10 +33,11 @@ foreach inst [$block getInsts] {
 }
 set groups [expr {max(1, round($placed * $::env(BDD_SPARE_SHARE) / [llength $spare_kinds]))}]
 
-# FREE GRID POINTS
-# Points inside a macro or within 4 um of one are dropped. The grid is made
-# finer until it has enough free points, which are then taken at an even
-# stride, so that the groups spread over the whole core.
+# FREE POINTS
+# Candidates lie on a grid of about 16 points a group over the core, less
+# those inside a macro or within 4 um of one. The groups take the free
+# points one at a time, each the farthest from those already taken, so
+# that they spread evenly over whatever space the macros leave.
 set blocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -46,38 +47,65 @@ foreach inst [$block getInsts] {
 set keep_out [expr {4 * $micron}]
 set width [expr {[$core xMax] - [$core xMin]}]
 set height [expr {[$core yMax] - [$core yMin]}]
-set columns [expr {max(1, int(ceil(sqrt($groups * double($width) / $height))))}]
-while 1 {
-  set rows [expr {max(1, int(ceil(double($columns) * $height / $width)))}]
-  set points {}
-  for {set row 0} {$row < $rows} {incr row} {
-    for {set column 0} {$column < $columns} {incr column} {
-      set x [expr {[$core xMin] + round(($column + 0.5) * $width / $columns)}]
-      set y [expr {[$core yMin] + round(($row + 0.5) * $height / $rows)}]
-      set free 1
-      foreach box $blocks {
-        if {$x > [$box xMin] - $keep_out && $x < [$box xMax] + $keep_out &&
-            $y > [$box yMin] - $keep_out && $y < [$box yMax] + $keep_out} {
-          set free 0
-          break
-        }
-      }
-      if {$free} {
-        lappend points [list $x $y]
+set pitch [expr {sqrt(double($width) * $height / (16 * $groups))}]
+set columns [expr {max(1, int($width / $pitch))}]
+set rows [expr {max(1, int($height / $pitch))}]
+set free {}
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set x [expr {[$core xMin] + round(($column + 0.5) * $width / $columns)}]
+    set y [expr {[$core yMin] + round(($row + 0.5) * $height / $rows)}]
+    set inside 0
+    foreach box $blocks {
+      if {$x > [$box xMin] - $keep_out && $x < [$box xMax] + $keep_out &&
+          $y > [$box yMin] - $keep_out && $y < [$box yMax] + $keep_out} {
+        set inside 1
+        break
       }
     }
+    if {!$inside} {
+      lappend free [list $x $y]
+    }
   }
-  if {[llength $points] >= $groups} break
-  incr columns
 }
-set stride [expr {double([llength $points]) / $groups}]
+if {[llength $free] < $groups} {
+  utl::error FLW 972 "Only [llength $free] free points for $groups spare groups"
+}
+
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
+set distances {}
+foreach point $free {
+  lassign $point x y
+  lappend distances [expr {-hypot($x - $centre_x, $y - $centre_y)}]
+}
+set points {}
+for {set group 0} {$group < $groups} {incr group} {
+  set best 0
+  for {set index 1} {$index < [llength $free]} {incr index} {
+    if {[lindex $distances $index] > [lindex $distances $best]} {
+      set best $index
+    }
+  }
+  set chosen [lindex $free $best]
+  lappend points $chosen
+  lassign $chosen chosen_x chosen_y
+  for {set index 0} {$index < [llength $free]} {incr index} {
+    lassign [lindex $free $index] x y
+    set distance [expr {hypot($x - $chosen_x, $y - $chosen_y)}]
+    if {$group == 0 || $distance < [lindex $distances $index]} {
+      lset distances $index $distance
+    }
+  }
+  lset distances $best -1
+}
 
 # GROUPS
 set site [expr {round(0.054 * $micron)}]
 set row_height [expr {round(0.27 * $micron)}]
 set listing [open $::env(REPORTS_DIR)/spares.rpt w]
 for {set group 0} {$group < $groups} {incr group} {
-  lassign [lindex $points [expr {int($group * $stride)}]] x y
+  lassign [lindex $points $group] x y
   set tie [odb::dbInst_create $block $tie_master spare${group}_tie]
   set tie_net [odb::dbNet_create $block spare${group}_tie_lo]
   [$tie findITerm L] connect $tie_net

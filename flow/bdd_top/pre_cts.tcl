@@ -66,12 +66,23 @@ foreach gate_pin $::sram_clock_pins macro_pin $::sram_macro_clock_pins {
   set y [expr {$pin_y / $row * $row}]
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
-  set enable [[[$gate findITerm ENA] getNet] getFirstOutput]
-  if {$enable eq "NULL" || ![string match SDF* [[[$enable getInst] getMaster] getName]]} {
+  # The scan flops have only QN, so an inverter or buffer may stand between.
+  set driver [[[$gate findITerm ENA] getNet] getFirstOutput]
+  set cells {}
+  while {$driver ne "NULL" && [regexp {^(INV|BUF)} [[[$driver getInst] getMaster] getName]]} {
+    lappend cells [$driver getInst]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if {$driver eq "NULL" || ![string match SDF* [[[$driver getInst] getMaster] getName]]} {
     utl::error FLW 949 "The gate [$gate getName] has no enable register"
   }
-  [$enable getInst] setLocation $x [expr {$y - $row}]
-  [$enable getInst] setPlacementStatus PLACED
+  lappend cells [$driver getInst]
+  set offset $row
+  foreach cell $cells {
+    $cell setLocation $x [expr {$y - $offset}]
+    $cell setPlacementStatus PLACED
+    set offset [expr {$offset + $row}]
+  }
 }
 
 foreach iterm [concat $::channel_clock_pins $::sram_clock_pins] {
