@@ -284,7 +284,11 @@ since the SRAM power comes from its typical-only model:
 Power at the sustained workload (the testbench's back-to-back patterns, TT,
 ``func``) is 198.2 mW for the whole block (release-1.1), of which 189.3 mW
 is in the macros: the four channels at 19.38 mW each and the 16
-SRAMs. This figure is an estimate for the same reason.
+SRAMs. This figure is an estimate for the same reason. The first layouts
+of release 2.0, with the SRAM clock gates and the clock gates that
+synthesis makes, come to 161.1 mW (top-24 on channel-15): 15.03 mW a
+channel, 91.3 mW for the SRAMs with the sign-off's 4 mW for each, and
+9.6 mW of the top's own cells.
 
 Test
 ----
@@ -328,6 +332,72 @@ functional use. There are 15 chains:
 The longest chain takes 31.9 us to load at 10 ns. A shift simulation of all
 chains passed on the final netlists of release-1.1.
 
+Clock gates
+-----------
+
+Every SRAM macro is clocked through a clock gate of its own
+(``u_bankB/u_sramS/u_clock_gate``, ``ICGx8DC_ASAP7_75t_R``) that opens while
+the macro's set has a role in the schedule, and synthesis puts clock gates
+(``clock_gate_N``, ``ICGx1_ASAP7_75t_R``) in place of load-enable muxes in
+the channel's ``u_refine``, ``u_nms``, ``u_agu`` and ``u_ctrl`` and in the
+top's ``u_apb``, ``u_reduce`` and ``u_sorter`` (plan, "Clock gates for
+power"). Every gate opens with ``scan_en`` or ``test_mode`` at 1 and while
+its domain is in reset, so scan and the reset sequence are unchanged for
+the chip.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for metal-only changes, outside
+the scan chains and the clock trees. A group is two INVx2, a BUFx4, two
+NAND2x1, two NOR2x1, an AOI22x1, an OAI22x1, an XOR2x1 and two DFFHQNx1,
+all RVT, whose inputs (the flops' clocks too) are tied to the group's own
+TIELOx1. Instances are ``spareG_1`` to ``spareG_12`` with the tie
+``spareG_tie`` on net ``spareG_tie_lo``, and the gates and ties are
+dont_touch. The groups stand on a grid over the free core, 4 um or more
+from any macro. The places below are the grid points at which the groups
+were made, before legalization moved their cells by a few sites (runs
+channel-15 and top-24); the flow writes them to ``spares.rpt`` beside each
+level's placement.
+
+The channel has 35 groups (455 cells with their ties) and the top 18 (234 cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - y (um)
+     - x of each group (um)
+   * - channel
+     - 9.0
+     - 9.2, 25.5, 41.8, 58.0, 74.3
+   * - channel
+     - 24.8
+     - 9.2, 25.5, 41.8, 58.0, 74.3
+   * - channel
+     - 40.6
+     - 9.2, 25.5, 41.8, 58.0, 74.3
+   * - channel
+     - 56.4
+     - 9.2, 25.5, 41.8, 58.0, 74.3
+   * - channel
+     - 72.2
+     - 9.2, 25.5, 41.8, 58.0, 74.3
+   * - channel
+     - 88.1
+     - 9.2, 25.5, 41.8, 58.0, 74.3
+   * - channel
+     - 103.9
+     - 9.2, 25.5, 41.8, 58.0, 74.3
+   * - top
+     - 173.7
+     - 28.5, 83.3, 138.1, 247.7, 302.5, 357.3
+   * - top
+     - 223.0
+     - 28.5, 83.3, 138.1, 247.7, 302.5, 357.3
+   * - top
+     - 272.3
+     - 28.5, 83.3, 138.1, 247.7, 302.5, 357.3
 Views
 -----
 

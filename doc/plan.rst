@@ -952,28 +952,41 @@ The figures below are the tree stage's own report at placement parasitics
    :header-rows: 1
 
    * - Sink group
-     - SS
-     - FF
+     - SS, top-16
+     - FF, top-16
+     - SS, top-24
+     - FF, top-24
    * - Channel clock pins
      - 239.8
      - 174.5
+     - 238.0
+     - 170.2
    * - Channel registers (pin plus the channel's own insertion)
      - 504.8
      - 337.5
+     - 526.5
+     - 344.2
    * - Top registers
      - 494.3
      - 320.4
+     - 522.6
+     - 330.1
    * - SRAM clock pins
      - 457.6
      - 303.2
+     - 506.6
+     - 328.0
 
-These come from the tree stage of run top-16 (on channel-14's views). The
-SRAM H is balanced in whole buffers of about 27 ps and never later than
-``BDD_SRAM_EARLY`` (10 ps) ahead of the registers, so it came out 36.8 ps
-ahead. Registers more than 40 um from their leaf buffer get a copy of it
-beside them (four leaves on top-16), since a band leaf that reached peak
-port registers 62 um down a channel gap gave them 70 ps of clock slew at
-TT on top-15. The final figures are in the run records.
+Top-16 (release 1.3's tree, on channel-14's views) balanced the SRAM H in
+whole buffers of about 27 ps on the register chain, never later than
+``BDD_SRAM_EARLY`` (then 10 ps) ahead of the registers, so it came out
+36.8 ps ahead. Top-24 (release 2.0's RTL, on channel-15's views) gives the
+H its own chain behind the macro gates and came out 16.0 ps ahead. The
+channel's insertion is 22 ps later on channel-15, whose gated branches
+add a level. Registers more than 40 um from their leaf buffer get a copy
+of it beside them (four leaves on top-16), since a band leaf that reached
+peak port registers 62 um down a channel gap gave them 70 ps of clock slew
+at TT on top-15. The final figures are in the run records.
 
 Clock gates (``bdd_clock_gate``, on the kit's ICG cell) open while their
 domain is in reset, so that synchronous resets reach the registers behind

@@ -37,7 +37,21 @@ proc serpentine {insts} {
 
 # The chain ends on the rising-edge flop with a synchronous reset that lies
 # nearest the scan output pin, so that scan_out is known once reset has been
-# applied in functional mode. Synchronizer stages are never moved.
+# applied in functional mode. Synchronizer stages are never moved. The reset
+# must win over any enable ($_SDFF_, $_SDFFE_), and the flop must not sit
+# behind a gate made in synthesis, which stays closed in reset: a chain end
+# of either kind left four scan outputs unknown after reset (top-24).
+proc clears_in_reset {inst} {
+  if {![regexp {\$_SDFFE?_} [$inst getName]]} {
+    return 0
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq "NULL" || [$clock getFirstOutput] eq "NULL"} {
+    return 1
+  }
+  return [expr {![string match *clock_gate_* [[[$clock getFirstOutput] getInst] getName]]}]
+}
+
 proc end_on_reset_flop {order scan_out partners} {
   set pin [[[ord::get_db_block] findBTerm $scan_out] getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
@@ -48,7 +62,7 @@ proc end_on_reset_flop {order scan_out partners} {
   set index 0
   foreach inst $order {
     set name [$inst getName]
-    if {[string match {*$_SDFF*} $name] && ![falling_edge $inst] && [lsearch -exact $linked $name] < 0} {
+    if {[clears_in_reset $inst] && ![falling_edge $inst] && [lsearch -exact $linked $name] < 0} {
       lassign [centre $inst] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$best < 0 || $distance < $best_distance} {

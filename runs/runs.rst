@@ -427,3 +427,25 @@ that the stage does not produce.
      - n/r
      - n/r
      - `power-1.3 <power-1.3.rst>`_
+   * - channel-15
+     - channel
+     - fbdcd97 with the routed repair's slew swap and the top's enable trace (740eeb2); working build, ``make channel-final THREADS=8``
+     - release 2.0's RTL to GDS and views: synthesis gates, spare cells, outline 99.792 x 112.86 um; sign-off FAIL on slew (one net) and record, 26 checks pass, 15.03 mW
+     - +54.0 (sign-off)
+     - 0.00
+     - +5.0 (sign-off)
+     - 0
+     - 0
+     - 6,819 (sign-off)
+     - `layouts-2.0 <layouts-2.0.rst>`_
+   * - top-24
+     - top
+     - 740eeb2; working build, ``make layouts THREADS=8`` on channel-15
+     - release 2.0's RTL to GDS: SRAM gates by set roles, synthesis gates, spare cells; sign-off FAIL on clock slew, slew, levels and record, mutants open, 25 checks pass; 161.06 mW; flat timing passes; block skew 109.5 ps at SS and the reset X-check fail
+     - +26.5 (sign-off); flat +5.9
+     - 0.00
+     - +5.0 (sign-off); flat +1.8
+     - 0
+     - 0
+     - 3,625 (sign-off)
+     - `layouts-2.0 <layouts-2.0.rst>`_
