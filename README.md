@@ -45,8 +45,9 @@ sustained workload, 10% below release 1.3's 198.2 mW:
 Release 2.0 has not been run yet, so the table below gives release 1.3's
 figures. What release 2.0's build has measured so far is under "Release
 2.0 so far". The release run, its record and the hand-off views are still
-to come, as are the channel views against flat timing on the new
-floorplan.
+to come. The channel views against flat timing still fail on top-24 (40
+of 40 setup pairs over 10 ps at SS); the slew bounds at the channel's pins
+that the new floorplan was to bring were not tried yet.
 
 ## Targets
 
