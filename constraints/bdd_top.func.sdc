@@ -15,9 +15,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has a typical view only, so it takes 10% both ways.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+# The SRAM has a typical view only. Its delays take the bounds of the
+# kit's own flop clock-to-output spread against TT (1.39 to 1.60 at SS,
+# 0.67 to 0.74 at FF), and its setup requirement the SS bound. Its hold
+# requirement stays at the typical 50 ps.
+set_timing_derate -early 0.67 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.60 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.60 -cell_check [get_lib_cells */fakeram_256x128]
 
 # MODE
 # Functional mode: scan shift and test mode are off. The flow sets
