@@ -225,11 +225,11 @@ At FF the same figures are 298.4, 767.3, -298.4 and 127.7 ps.
 Resets
 ------
 
-Every reset is asynchronous at its pin and active low. It asserts at once
-and is released through a two-flop synchronizer in each domain that it
-clears. The resets may be asserted and released in any order, alone or
-together, and each must stay low for its minimum length with the listed
-clocks running:
+Every reset is asynchronous at its pin and active low. It asserts and
+releases on clock edges, through a two-flop synchronizer in each domain that
+it clears. Only ``pk_valid`` and ``apb_pready`` fall without a clock. The
+resets may be asserted and released in any order, alone or together, and
+each must stay low for its minimum length with the listed clocks running:
 
 .. list-table::
    :header-rows: 1
@@ -244,9 +244,8 @@ clocks running:
    * - ``presetn``
      - 8 ``pclk`` cycles
 
-``pk_valid`` and ``apb_pready`` fall as soon as their reset asserts, even
-with the clock stopped. What each reset clears is in the Gueret-BDD
-interface specification, section Resets.
+What each reset clears is in the Gueret-BDD interface specification,
+section Resets.
 
 Power
 -----
@@ -341,9 +340,10 @@ the macro's set has a role in the schedule, and synthesis puts clock gates
 (``clock_gate_N``, ``ICGx1_ASAP7_75t_R``) in place of load-enable muxes in
 the channel's ``u_refine``, ``u_nms``, ``u_agu`` and ``u_ctrl`` and in the
 top's ``u_apb``, ``u_reduce`` and ``u_sorter`` (plan, "Clock gates for
-power"). Every gate opens with ``scan_en`` or ``test_mode`` at 1 and while
-its domain is in reset, so scan and the reset sequence are unchanged for
-the chip.
+power"). Every gate opens with ``scan_en`` or ``test_mode`` at 1. The SRAM
+gates and the RTL gates with a reset input (``bdd_clock_gate``) open in
+reset. The tile and status gates of ``u_apb`` and the gates that synthesis
+makes follow their enable alone.
 
 Spare cells
 -----------
@@ -398,6 +398,7 @@ The channel has 35 groups (455 cells with their ties) and the top 18 (234 cells)
    * - top
      - 272.3
      - 28.5, 83.3, 138.1, 247.7, 302.5, 357.3
+
 Views
 -----
 

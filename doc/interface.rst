@@ -183,7 +183,8 @@ bit 35 at 0.
      - Description
    * - 63:48
      - FRAME
-     - frame number of the group, modulo 65,536
+     - frame number of the group, modulo 65,536. The first group after a
+       core reset is frame 0
    * - 47:44
      - RANK
      - 0 for the strongest peak
@@ -214,7 +215,9 @@ bit 35 at 0.
      - map mantissa ``m`` at the integer peak; the peak value is
        ``m 2^EXP``
 
-``pk_data`` is stable while ``pk_valid`` is high and ``pk_ready`` low.
+``pk_valid`` stays high until the record is accepted, and only a core
+reset drops it. ``pk_data`` is stable while ``pk_valid`` is high and
+``pk_ready`` low.
 Records are buffered in a four-entry queue; while it is full, refinement of
 the next peak waits, and the pattern's sets stay busy until its last record
 has been accepted. Capture goes on meanwhile.
@@ -268,7 +271,8 @@ nothing and a read returns 0.
      - PATTERNS
      - RO
      - 0
-     - bits 15:0 patterns completed
+     - bits 15:0 patterns completed, counted when the pattern's last
+       record is accepted
    * - 0x01C
      - CYCLES
      - RO
@@ -290,9 +294,9 @@ nothing and a read returns 0.
 The slave takes each access in its setup phase (``apb_psel`` high) and
 answers in the next ``pclk`` cycle, so an access has no wait state unless a
 case under Conflicts below gives one. ``apb_pready`` is high for that one
-cycle, with ``apb_pslverr`` when the access fails. ``apb_penable`` and ``apb_paddr[1:0]`` are not
-decoded. ``apb_prdata`` holds the read value in the cycle of ``apb_pready``
-and is 0 after a write.
+cycle, with ``apb_pslverr`` when the access fails. ``apb_penable`` and
+``apb_paddr[1:0]`` are not decoded. ``apb_prdata`` holds the read value, or
+0 for a write, from the cycle of ``apb_pready`` until the next response.
 
 HALTED is RUN clear and no pattern in progress; it reads 1 while the core
 is in reset. A write to a read-only register changes nothing and ends
@@ -302,7 +306,8 @@ which the pattern takes its sets and the cycle in which its last record is
 accepted. CORE_RESET is the core
 domain's reset as seen in ``pclk``. The counters and HALTED are copied from
 ``core_clk`` to ``pclk`` continuously and may lag the core by up to 100 ns.
-THRESHOLD and POWER are copied into the core continuously and taken into the
+CTRL, THRESHOLD and POWER are copied into the core continuously and reach
+it within 60 ns of the write. THRESHOLD and POWER are taken into the
 pattern's shadow registers when the pattern starts, so a write mid-pattern
 acts from the next pattern on.
 
@@ -334,7 +339,8 @@ Registers and the template load:
    * - TDATA point 0, 1 or 2 write while the previous tile is in transfer
      - no wait state; the transfer carries its own copy of the tile
    * - TDATA point 3 write while the previous tile is still in transfer
-     - wait states until that transfer ends, then as above
+     - wait states until that transfer ends, at most four ``pclk`` cycles,
+       then as above
    * - TDATA write after RUN is set but before HALTED reads 0
      - accepted on the bus. If the core has started a pattern when the
        tile arrives, the tile is not written and TEMPLATE_LOST is set, so
@@ -342,14 +348,16 @@ Registers and the template load:
    * - TADDR write while a tile is in transfer
      - order free; the transfer keeps the address it was sent with
    * - CTRL write while a tile transfer is in progress
-     - wait states until the transfer ends, so a pattern never starts before
-       the last tile is in the template
+     - wait states until the transfer ends, at most four ``pclk`` cycles, so
+       a pattern never starts before the last tile is in the template
    * - core reset during a tile transfer
-     - the tile may or may not be written; TEMPLATE_LOST is set; a write
-       waiting on the transfer ends with ``apb_pslverr``
+     - the tile may or may not be written, and TEMPLATE_LOST is set if it
+       was not. A point 3 write waiting on the transfer ends with
+       ``apb_pslverr`` once CORE_RESET is 1, and is stored as usual if the
+       transfer ends first
    * - CTRL write waiting on a tile transfer when the core reset asserts
-     - the write completes without an error once the transfer is abandoned;
-       TEMPLATE_LOST is set
+     - the write completes without an error once the transfer ends or is
+       abandoned. TEMPLATE_LOST is set if the tile was not written
    * - ``presetn`` during a tile transfer
      - the tile may or may not be written, and the reset clears
        TEMPLATE_LOST, so the template must be loaded again
@@ -378,8 +386,9 @@ Frames and sets:
    * - Case
      - Outcome
    * - frames while RUN is clear
-     - the first good frame waits as ready; later frames find no free set
-       and are dropped and counted
+     - up to two good frames wait as ready, since one set must stay free as
+       the work set. Later frames find no free set and are dropped and
+       counted
    * - frame start while no set is free
      - the group is opened, numbered and dropped
    * - two link frames of one group arrive in any order, or in one cycle

@@ -137,7 +137,7 @@ Each set has a state: free, capture (armed or owned by a frame group), ready
 most one set is in capture. Whenever no set is in capture and one is free,
 that one is armed, unless a set is already ready and no other set would stay
 free: the pattern that takes the ready set needs a free one as its work set,
-so while RUN is clear at most one frame waits and later frames are dropped
+so while RUN is clear at most two frames wait and later frames are dropped
 and counted. A pattern starts when the sequencer is running, a set is
 ready and a set is free: the ready set becomes F and the free set W. Both
 return to free when the pattern's last record has been accepted at the peak
@@ -268,14 +268,16 @@ wrap modulo 64. A point is a candidate when all of these hold:
 - ``m`` is not less than its neighbors at offsets (0,+1), (+1,-1), (+1,0)
   and (+1,+1).
 
-A plateau therefore gives exactly one candidate, and a peak on a quarter
+Equal neighbors are settled in raster order, so a point of a plateau is a
+candidate when no equal neighbor comes before it, and every plateau that
+does not wrap around the map gives at least one. A peak on a quarter
 boundary is reported once, by the channel that owns the point. This follows
 the cluster finders of "A Fast Algorithm to Find Clusters for L2CPS"
 (section II, Algorithm), which combine clusters split at block edges, and of
 "Development of Clustering Algorithm for Pixel Detectors for FPGA" (section
 Algorithm), in which pixels that touch at a corner belong together: the halo
-gives every channel its neighbors' edge points, and the strict and non-strict
-comparisons settle ties without a combination step. With each
+gives every channel its neighbors' edge points, and the strict and
+non-strict comparisons settle ties without a combination step. With each
 candidate the channel sends two direction bits: ``row_up`` is
 ``m(r+1, c) > m(r-1, c)`` and ``col_up`` is ``m(r, c+1) > m(r, c-1)``.
 
@@ -348,13 +350,14 @@ cycle ``n`` with ``(c + n) mod 4 = b`` (``n`` counting every cycle). The
 sequencer registers the OR of the four requests as ``seq_stall``, never in
 two consecutive cycles, and each channel registers ``seq_stall`` once more
 into its hold signal. In the hold cycle every processing register of every
-channel keeps its value, no processing read or write reaches a macro, and
-each channel whose oldest word lies in bank ``(c + n) mod 4`` writes it. A
-read issued just before a hold returns its data into a skid register at the
-read port, so to every unit a read request returns its data exactly three
-advancing cycles after the unit presented it (one cycle in the port
-register, one in the macro, one in the read port register). The assertion in ``bdd_xbar`` fails on any two accesses
-to one macro in one cycle.
+channel keeps its value, no processing read or write reaches a macro (the
+channel presents none at its ``mem_`` ports), and each channel whose oldest
+word lies in bank ``(c + n) mod 4`` writes it. A read issued just before a
+hold returns its data into a skid register at the read port, so to every
+unit a read request returns its data exactly three advancing cycles after
+the unit presented it (one cycle in the port register, one in the macro, one
+in the read port register). The assertion in ``bdd_xbar`` fails on any two
+accesses to one macro in one cycle.
 
 Channel interface
 -----------------
@@ -397,7 +400,8 @@ registered at their source. ``core_rst_n`` is synchronous to ``core_clk``
    * - ``seq_start``
      - in
      - 1
-     - one-cycle pulse: start the operation below
+     - one-cycle pulse: start the operation below. A start in a hold cycle
+       takes effect in the next advancing cycle
    * - ``seq_op``
      - in
      - 3
@@ -438,8 +442,9 @@ registered at their source. ``core_rst_n`` is synchronous to ``core_clk``
    * - ``seq_done``, ``seq_scale``
      - out
      - 1, 2
-     - pulse when the operation's last write, candidate or grid value is out;
-       the block exponent level of its outputs
+     - pulse when the operation's last write, candidate or grid value is
+       out, high for exactly one cycle and never in a hold cycle. The block
+       exponent level of its outputs
    * - ``seq_cap_req``
      - out
      - 1
@@ -510,7 +515,7 @@ The sequencer groups the four links' frames. The numbers below are in
 - An end tag belongs to the group that its link joined last. A bad verdict
   marks the group bad.
 - A link reset seen in ``core_clk`` marks the group of every link in reset
-  bad.
+  bad. It does not clear the link's restart window.
 - A group closes when all four links have joined and ended, or 16,384
   cycles (15.5 us) after it opened. It commits when it is accepted, all four
   joined and ended with good verdicts, and nothing marked it bad; the set
