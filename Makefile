@@ -33,7 +33,7 @@ unit-tests:
 	bash tests/nms_refine/run.sh
 	bash tests/top_ctrl/run.sh
 	bash tests/top_mem/run.sh
-	bash tests/channel/run.sh
+	BUTTERFLIES="2 1" bash tests/channel/run.sh
 	bash tests/link_fifo/run.sh
 
 # LINK FIFO AT THE LOWEST CORE RATE

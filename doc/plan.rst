@@ -1150,6 +1150,15 @@ Verification
 - ``tb/bdd_tb.v`` tests the top through its ports, and with it every
   channel where it stands. Its workload run sends patterns back to back and
   prints ``FIGURE pattern_cycles N``.
+- ``tests/channel`` runs the four channels alone through the 26 passes, the
+  NMS and the refinement against the model, once with ``BUTTERFLIES`` at 2
+  and once at 1. The override exists only in this simulation. Both sizes
+  are held to the schedule above, with the FFT, hybrid and refinement
+  phases doubled for one butterfly: no pass shorter than its butterflies
+  allow (512 or 1,024 cycles divided by ``BUTTERFLIES``), a peak's
+  refinement within 1,632 or 3,264 cycles, and a pattern of 16 peaks within
+  35,880 or 69,160 cycles. An FFT pass with one butterfly must also take
+  1.8 to 2.2 times as long as with two.
 
 Gate-level and reset checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2,6 +2,9 @@
 
 module tb_channel;
 
+  // The harness overrides this to cover both sizes of the channel.
+  parameter integer BUTTERFLIES = 2;
+
   localparam integer CORE_HALF = 5;
   localparam integer RX_HALF = 12;
   localparam integer PASS_TIMEOUT = 4000;
@@ -64,7 +67,9 @@ module tb_channel;
     for (channel = 0; channel < 4; channel = channel + 1) begin : g_channel
       wire [2:0] scan_out;
 
-      bdd_channel u_channel (
+      bdd_channel #(
+        .BUTTERFLIES (BUTTERFLIES)
+      ) u_channel (
         .rx_clk          (rx_clk),
         .rx_rst_n        (rx_rst_n),
         .rx_data         (4'd0),
@@ -204,6 +209,9 @@ module tb_channel;
   // OPERATIONS
   reg [3:0] done_seen;
   integer   done_cycle [0:3];
+  integer   start_cycle;
+  integer   start_holds;
+  integer   advancing;
   integer   wait_count;
   reg       lockstep;
   reg [1:0] level;
@@ -245,6 +253,7 @@ module tb_channel;
           end
         end
       end
+      advancing = cycle - start_cycle - (hold_cycles - start_holds);
       finished = (done_seen == 4'hf);
       lockstep = finished && (done_cycle[0] == done_cycle[1]) && (done_cycle[1] == done_cycle[2]) && (done_cycle[2] == done_cycle[3]);
     end
@@ -279,12 +288,43 @@ module tb_channel;
     end
   endtask
 
+  task load_set;
+    input [1:0] set;
+    input integer pass_index;
+    reg   [127:0] word;
+    integer       row;
+    integer       col;
+    begin
+      @(posedge core_clk);
+      #1;
+      $readmemh($sformatf("%0s/pass_%02d.hex", data_dir, pass_index), expected_points);
+      for (row = 0; row < 64; row = row + 1) begin
+        for (col = 0; col < 64; col = col + 1) begin
+          word = memory[{set, 2'(((row >> 1) + (col >> 1)) % 4), 5'(row >> 1), 3'(col >> 3)}];
+          word[32 * (2 * (row % 2) + (col % 2)) +: 32] = expected_points[64 * row + col];
+          memory[{set, 2'(((row >> 1) + (col >> 1)) % 4), 5'(row >> 1), 3'(col >> 3)}] = word;
+        end
+      end
+    end
+  endtask
+
   // MAIN SEQUENCE
   reg [31:0] settings [0:18];
   reg [3:0]  levels [0:25];
   reg        finished;
   integer    pass_index;
-  integer    start_cycle;
+  integer    pass_cycles [0:25];
+  integer    nms_cycles;
+  integer    refine_longest;
+  integer    refine_ceiling;
+  integer    fft_floor;
+  integer    fft_shortest;
+  integer    fft_longest;
+  integer    pass_floor;
+  integer    slow_passes;
+  integer    pattern_cycles;
+  integer    pattern_budget;
+  integer    pattern_limit;
   reg [2:0]  op;
   reg [2:0]  pass;
   reg [1:0]  shift;
@@ -419,14 +459,25 @@ module tb_channel;
         pass = pass_index - 20;
       end
       start_cycle = cycle;
+      start_holds = hold_cycles;
       run_operation(op, pass, shift, pass_index % 2, 1 - pass_index % 2, PASS_TIMEOUT, finished);
       if (!finished) begin
         check($sformatf("pass %02d op %0d: done within %0d cycles", pass_index, op, PASS_TIMEOUT), 1'b0);
+        pass_cycles[pass_index] = PASS_TIMEOUT;
       end else begin
         compare_set(1 - pass_index % 2, pass_index);
         $display("  pass %02d op %0d pass %0d shift %0d: %0d cycles, level %0d (model %0d), %0d mismatches",
                  pass_index, op, pass, shift, done_cycle[0] - start_cycle, level, levels[pass_index], mismatches);
         check($sformatf("pass %02d matches the model", pass_index), mismatches == 0 && level == levels[pass_index] && lockstep);
+        pass_cycles[pass_index] = advancing;
+      end
+
+      // A failed pass leaves the model's points and level behind it, so that
+      // every later pass, the NMS and the refinement are judged on their own.
+      if (!finished || mismatches != 0 || level != levels[pass_index]) begin
+        load_set(1 - pass_index % 2, pass_index);
+        level = levels[pass_index];
+        $display("  pass %02d: set %0d reloaded from the model", pass_index, 1 - pass_index % 2);
       end
       shift = level;
     end
@@ -454,7 +505,9 @@ module tb_channel;
     unmatched = 0;
     collect_candidates = 1'b1;
     start_cycle = cycle;
+    start_holds = hold_cycles;
     run_operation(3'd6, 3'd0, 2'd0, 2'd0, 2'd1, NMS_TIMEOUT, finished);
+    nms_cycles = advancing;
     repeat (2) @(posedge core_clk);
     collect_candidates = 1'b0;
     $display("  nms: %0d cycles, %0d candidates (model %0d), %0d unmatched", cycle - start_cycle, received, expected_count, unmatched);
@@ -472,6 +525,7 @@ module tb_channel;
       if (file != 0) begin
         $fclose(file);
       end
+      refine_longest = 0;
       for (peak = 0; peak < peaks; peak = peak + 1) begin
         @(posedge core_clk);
         #1;
@@ -487,10 +541,12 @@ module tb_channel;
         end
         collect_partials = 1'b1;
         start_cycle = cycle;
+        start_holds = hold_cycles;
         run_operation(3'd7, 3'd0, 2'd0, 2'd0, 2'd1, REFINE_TIMEOUT, finished);
         repeat (2) @(posedge core_clk);
         collect_partials = 1'b0;
         refine_cycles = done_cycle[0] - start_cycle;
+        refine_longest = (advancing > refine_longest) ? advancing : refine_longest;
         $display("  refine peak %0d at (%0d, %0d): %0d cycles, %0d value errors", peak, settings[3 + peak][5:0],
                  settings[3 + peak][11:6], refine_cycles, partial_errors);
         check($sformatf("refine peak %0d matches the model", peak), finished && lockstep && partial_errors == 0
@@ -498,6 +554,45 @@ module tb_channel;
               && partial_seen[2] == 16'hffff && partial_seen[3] == 16'hffff);
       end
     end
+
+    // CYCLE BUDGET
+    // Cycles are counted without hold cycles. A channel's pass is 512
+    // butterflies, or 1,024 multiplies in a hybrid pass, and each butterfly
+    // takes one a cycle, which sets the floor of a pass. A pattern of 16 peaks
+    // is the passes, the NMS and 16 of the longest refinement seen. Its budget
+    // is 2,600 cycles for NMS, sorting and pass changes plus 33,280 for the
+    // FFT, hybrid and refinement phases, and those phases double with one
+    // butterfly. One butterfly is accepted at 92,000 cycles, two at 46,000.
+    fft_floor = 512 / BUTTERFLIES;
+    fft_shortest = PASS_TIMEOUT;
+    fft_longest = 0;
+    slow_passes = 0;
+    pattern_cycles = 0;
+    for (pass_index = 0; pass_index < 26; pass_index = pass_index + 1) begin
+      pass_floor = (pass_index == 12 || pass_index == 13) ? 2 * fft_floor : fft_floor;
+      if (pass_cycles[pass_index] < pass_floor) begin
+        slow_passes = slow_passes + 1;
+      end
+      if (pass_index != 12 && pass_index != 13) begin
+        fft_shortest = (pass_cycles[pass_index] < fft_shortest) ? pass_cycles[pass_index] : fft_shortest;
+        fft_longest = (pass_cycles[pass_index] > fft_longest) ? pass_cycles[pass_index] : fft_longest;
+      end
+      pattern_cycles = pattern_cycles + pass_cycles[pass_index];
+    end
+    $display("  fft passes %0d to %0d cycles, hybrid %0d and %0d, %0d below the floor of %0d and %0d",
+             fft_shortest, fft_longest, pass_cycles[12], pass_cycles[13], slow_passes, fft_floor, 2 * fft_floor);
+    check("passes no shorter than the butterflies allow", slow_passes == 0);
+
+    refine_ceiling = 1632 * 2 / BUTTERFLIES;
+    $display("  refinement at most %0d cycles a peak, ceiling %0d", refine_longest, refine_ceiling);
+    check("refinement within the budget a peak", refine_longest <= refine_ceiling);
+
+    pattern_budget = 2600 + 33280 * 2 / BUTTERFLIES;
+    pattern_limit = 46000 * 2 / BUTTERFLIES;
+    pattern_cycles = pattern_cycles + nms_cycles + 16 * ((peaks > 0) ? refine_longest : refine_ceiling);
+    $display("  pattern of 16 peaks: %0d cycles, budget %0d, limit %0d", pattern_cycles, pattern_budget, pattern_limit);
+    check("pattern within the budget", pattern_cycles <= pattern_budget);
+    check("pattern within the limit", pattern_cycles <= pattern_limit);
 
     // BANK ACCESS RULE
     $display("  %0d hold cycles, %0d bank conflicts", hold_cycles, conflicts);
