@@ -1,5 +1,7 @@
 // Tile schedule, operand staging and write-back of the FFT and hybrid passes.
-module bdd_agu (
+module bdd_agu #(
+  parameter BUTTERFLIES = 2
+) (
   input          clk,
   input          rst_n,
   input          test_en,   // clock gates made in synthesis
@@ -17,17 +19,17 @@ module bdd_agu (
   output [7:0]   rd_addr,
   input          rd_valid,
   input  [127:0] rd_data,
-  output         bf_valid,
-  output [1:0]   bf_mode,
-  output [63:0]  bf_a,        // butterfly 1 in the upper half
-  output [63:0]  bf_b,
-  output [63:0]  bf_w,
-  output [9:0]   bf_k,
-  output         bf_inverse,
-  output [9:0]   bf_shift,
-  input          bf_out_valid,
-  input  [63:0]  bf_out_a,
-  input  [63:0]  bf_out_b,
+  output                       bf_valid,
+  output [1:0]                 bf_mode,
+  output [32*BUTTERFLIES-1:0]  bf_a,        // butterfly 1 in the upper half
+  output [32*BUTTERFLIES-1:0]  bf_b,
+  output [32*BUTTERFLIES-1:0]  bf_w,
+  output [5*BUTTERFLIES-1:0]   bf_k,
+  output                       bf_inverse,
+  output [5*BUTTERFLIES-1:0]   bf_shift,
+  input                        bf_out_valid,
+  input  [32*BUTTERFLIES-1:0]  bf_out_a,
+  input  [32*BUTTERFLIES-1:0]  bf_out_b,
   output         hyb_valid,
   output [63:0]  hyb_point,
   input          hyb_out_valid,
@@ -137,6 +139,37 @@ module bdd_agu (
     end
   end
 
+  // STEP ENABLES
+  // With one butterfly the schedule below advances every second cycle, in
+  // the cycles with phase set, and read data is taken in the cycles between.
+  // A read returns after an odd number of cycles (three), so it always lands
+  // in a cycle between steps.
+  wire issue_slot;
+  wire return_slot;
+
+  generate
+    if (BUTTERFLIES == 1) begin : g_phase
+      reg phase;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          phase <= 1'b0;
+        end else if (!hold) begin
+          phase <= start | (running & ~phase);
+        end
+      end
+
+      assign issue_slot = phase;
+      assign return_slot = ~phase;
+    end else begin : g_every_cycle
+      assign issue_slot = 1'b1;
+      assign return_slot = 1'b1;
+    end
+  endgenerate
+
+  wire step = !hold & (issue_slot | start);
+  wire return_step = !hold & return_slot;
+
   // READ SCHEDULE
   reg       reading;
   reg [8:0] read_count;
@@ -147,7 +180,7 @@ module bdd_agu (
     if (!rst_n) begin
       reading <= 1'b0;
       read_count <= 9'd0;
-    end else if (!hold) begin
+    end else if (step) begin
       if (start) begin
         reading <= 1'b1;
         read_count <= 9'd0;
@@ -176,7 +209,7 @@ module bdd_agu (
     end
   end
 
-  assign rd_en = reading & ~(scale_pass & read_count[0]);
+  assign rd_en = reading & ~(scale_pass & read_count[0]) & issue_slot;
   assign rd_set = (mul_pass & read_count[0]) ? TEMPLATE_SET : src_q;
   assign rd_bank = read_row[1:0] + read_col[1:0];
   assign rd_addr = {read_row, read_col[4:2]};
@@ -199,11 +232,13 @@ module bdd_agu (
     end else if (!hold) begin
       if (start) begin
         return_second <= 1'b0;
-      end else if (rd_valid & ~scale_pass) begin
+      end else if (return_slot & rd_valid & ~scale_pass) begin
         return_second <= ~return_second;
       end
-      staged_valid <= rd_valid & running;
-      staged_second <= return_second & ~scale_pass;
+      if (return_slot) begin
+        staged_valid <= rd_valid & running;
+        staged_second <= return_second & ~scale_pass;
+      end
     end
   end
 
@@ -214,7 +249,7 @@ module bdd_agu (
       wire [15:0] data_im = rd_data[32*point+31:32*point+16];
 
       always @(posedge clk) begin
-        if (!hold) begin
+        if (return_step) begin
           if (template_return) begin
             staged[32*point+31:32*point] <= {neg16(data_im), data_re};
           end else begin
@@ -238,7 +273,7 @@ module bdd_agu (
     if (!rst_n) begin
       second_half <= 1'b0;
       pair_count <= 4'd0;
-    end else if (!hold) begin
+    end else if (step) begin
       if (start) begin
         second_half <= 1'b0;
         pair_count <= 4'd0;
@@ -254,7 +289,7 @@ module bdd_agu (
   // The first tile of a pair waits here. Its low half is free after the
   // first half is issued and then holds the second tile's upper points.
   always @(posedge clk) begin
-    if (!hold) begin
+    if (step) begin
       if (staged_valid & ~staged_second) begin
         first_tile <= staged;
       end else if (pair_issue) begin
@@ -319,17 +354,124 @@ module bdd_agu (
     end
   end
 
-  assign bf_valid = issue_valid & running;
-  assign bf_mode = issue_mode;
-  assign bf_a = issue_a;
-  assign bf_b = issue_b;
-  assign bf_w = issue_w;
-  assign bf_k = issue_k;
-  assign bf_inverse = inverse;
-  assign bf_shift = issue_shift;
+  // BUTTERFLY FEED
+  // One butterfly takes the lower half of an issue in its step and the upper
+  // half, kept here, in the cycle after. The hybrid output of a scale pass
+  // is valid for one cycle only, so the upper half is always taken from
+  // this register.
+  generate
+    if (BUTTERFLIES == 1) begin : g_split
+      reg        upper_valid;
+      reg [1:0]  upper_mode;
+      reg [31:0] upper_a;
+      reg [31:0] upper_b;
+      reg [31:0] upper_w;
+      reg [4:0]  upper_k;
+      reg [4:0]  upper_shift;
 
-  assign hyb_valid = scale_issue | (scale_pass & second_half);
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          upper_valid <= 1'b0;
+        end else if (!hold & issue_slot) begin
+          upper_valid <= issue_valid & running;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!hold & issue_slot) begin
+          upper_mode <= issue_mode;
+          upper_a <= issue_a[63:32];
+          upper_b <= issue_b[63:32];
+          upper_w <= issue_w[63:32];
+          upper_k <= issue_k[9:5];
+          upper_shift <= issue_shift[9:5];
+        end
+      end
+
+      assign bf_valid = issue_slot ? (issue_valid & running) : upper_valid;
+      assign bf_mode = issue_slot ? issue_mode : upper_mode;
+      assign bf_a = issue_slot ? issue_a[31:0] : upper_a;
+      assign bf_b = issue_slot ? issue_b[31:0] : upper_b;
+      assign bf_w = issue_slot ? issue_w[31:0] : upper_w;
+      assign bf_k = issue_slot ? issue_k[4:0] : upper_k;
+      assign bf_shift = issue_slot ? issue_shift[4:0] : upper_shift;
+    end else begin : g_pair
+      assign bf_valid = issue_valid & running;
+      assign bf_mode = issue_mode;
+      assign bf_a = issue_a;
+      assign bf_b = issue_b;
+      assign bf_w = issue_w;
+      assign bf_k = issue_k;
+      assign bf_shift = issue_shift;
+    end
+  endgenerate
+
+  assign bf_inverse = inverse;
+
+  assign hyb_valid = (scale_issue | (scale_pass & second_half)) & issue_slot;
   assign hyb_point = second_half ? first_tile[127:64] : staged[63:0];
+
+  // RESULT COLLECTOR
+  // With one butterfly the lower and upper results of an issue arrive in
+  // consecutive cycles. They are joined here and held until the next step
+  // takes them, whichever cycle the last one lands in.
+  wire        result_valid;
+  wire [63:0] result_a;
+  wire [63:0] result_b;
+
+  generate
+    if (BUTTERFLIES == 1) begin : g_collect
+      reg        result_upper;
+      reg        result_valid_q;
+      reg [31:0] lower_a;
+      reg [31:0] lower_b;
+      reg [63:0] result_a_q;
+      reg [63:0] result_b_q;
+
+      wire result_in = bf_out_valid & running;
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          result_upper <= 1'b0;
+          result_valid_q <= 1'b0;
+        end else if (!hold) begin
+          if (start) begin
+            result_upper <= 1'b0;
+            result_valid_q <= 1'b0;
+          end else begin
+            if (result_in) begin
+              result_upper <= ~result_upper;
+            end
+            if (result_in & result_upper) begin
+              result_valid_q <= 1'b1;
+            end else if (issue_slot) begin
+              result_valid_q <= 1'b0;
+            end
+          end
+        end
+      end
+
+      always @(posedge clk) begin
+        if (!hold & result_in) begin
+          if (result_upper) begin
+            result_a_q <= {bf_out_a, lower_a};
+            result_b_q <= {bf_out_b, lower_b};
+          end else begin
+            lower_a <= bf_out_a;
+            lower_b <= bf_out_b;
+          end
+        end
+      end
+
+      assign result_valid = result_valid_q;
+      assign result_a = result_a_q;
+      assign result_b = result_b_q;
+    end else begin : g_direct
+      assign result_valid = bf_out_valid;
+      assign result_a = bf_out_a;
+      assign result_b = bf_out_b;
+    end
+  endgenerate
 
   // WRITE-BACK
   // In pair mode the first tile leaves with the second half of the results
@@ -341,20 +483,20 @@ module bdd_agu (
   reg  [7:0]   write_count;
 
   wire out_pair = pair_mode | hybrid;
-  wire out_write = bf_out_valid & running & (~out_pair | out_second);
+  wire out_write = result_valid & running & (~out_pair | out_second);
 
   always @(posedge clk) begin
     if (!rst_n) begin
       out_second <= 1'b0;
       pending_b <= 1'b0;
       write_count <= 8'd0;
-    end else if (!hold) begin
+    end else if (step) begin
       if (start) begin
         out_second <= 1'b0;
         pending_b <= 1'b0;
         write_count <= 8'd0;
       end else begin
-        if (bf_out_valid & running & out_pair) begin
+        if (result_valid & running & out_pair) begin
           out_second <= ~out_second;
         end
         pending_b <= out_write & pair_mode;
@@ -366,12 +508,12 @@ module bdd_agu (
   end
 
   always @(posedge clk) begin
-    if (!hold) begin
-      if (bf_out_valid & ~out_second) begin
-        held_low <= bf_out_a;
-        held_high <= bf_out_b;
-      end else if (bf_out_valid) begin
-        held_low <= bf_out_b;
+    if (step) begin
+      if (result_valid & ~out_second) begin
+        held_low <= result_a;
+        held_high <= result_b;
+      end else if (result_valid) begin
+        held_low <= result_b;
       end
     end
   end
@@ -382,11 +524,11 @@ module bdd_agu (
     if (pending_b) begin
       write_word = {held_low, held_high};
     end else if (out_pair) begin
-      write_word = {bf_out_a, held_low};
+      write_word = {result_a, held_low};
     end else if (column) begin
-      write_word = {bf_out_b, bf_out_a};
+      write_word = {result_b, result_a};
     end else begin
-      write_word = {bf_out_b[63:32], bf_out_a[63:32], bf_out_b[31:0], bf_out_a[31:0]};
+      write_word = {result_b[63:32], result_a[63:32], result_b[31:0], result_a[31:0]};
     end
   end
 
@@ -406,7 +548,7 @@ module bdd_agu (
     end
   end
 
-  assign wr_en = out_write | pending_b;
+  assign wr_en = (out_write | pending_b) & issue_slot;
   assign wr_set = dst_q;
   assign wr_bank = write_row[1:0] + write_col[1:0];
   assign wr_addr = {write_row, write_col[4:2]};
@@ -417,7 +559,7 @@ module bdd_agu (
   always @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
-    end else if (!hold) begin
+    end else if (step) begin
       if (start) begin
         running <= 1'b1;
       end else if (wr_en & wr_last) begin
@@ -425,6 +567,5 @@ module bdd_agu (
       end
     end
   end
-
 
 endmodule

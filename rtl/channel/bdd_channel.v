@@ -148,12 +148,12 @@ module bdd_channel #(
   wire [7:0]   agu_rd_addr;
   wire         agu_bf_valid;
   wire [1:0]   agu_bf_mode;
-  wire [63:0]  agu_bf_a;
-  wire [63:0]  agu_bf_b;
-  wire [63:0]  agu_bf_w;
-  wire [9:0]   agu_bf_k;
+  wire [32*BUTTERFLIES-1:0] agu_bf_a;
+  wire [32*BUTTERFLIES-1:0] agu_bf_b;
+  wire [32*BUTTERFLIES-1:0] agu_bf_w;
+  wire [5*BUTTERFLIES-1:0]  agu_bf_k;
   wire         agu_bf_inverse;
-  wire [9:0]   agu_bf_shift;
+  wire [5*BUTTERFLIES-1:0]  agu_bf_shift;
   wire         agu_wr_en;
   wire [1:0]   agu_wr_set;
   wire [1:0]   agu_wr_bank;
@@ -172,7 +172,9 @@ module bdd_channel #(
   wire [32*BUTTERFLIES-1:0] bf_out_a;
   wire [32*BUTTERFLIES-1:0] bf_out_b;
 
-  bdd_agu u_agu (
+  bdd_agu #(
+    .BUTTERFLIES (BUTTERFLIES)
+  ) u_agu (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
     .test_en       (test_en),
