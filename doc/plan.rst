@@ -679,7 +679,11 @@ channel keeps two.
 
 The RTL as built needs fewer cycles than the budget: each FFT pass takes 272
 to 275 cycles, each hybrid pass about 530, NMS 422 to 425 and the
-refinement 1,169 per peak. The workload run of the testbench measures
+refinement 1,169 per peak. With one butterfly the AGU advances every second
+cycle: each FFT pass takes 529 to 534 cycles, each hybrid pass about 1,045
+and the refinement 2,288 per peak. The channel harness counts 51,929 cycles
+for the passes, NMS and 16 refined peaks with one butterfly and 27,286 with
+two, without the top's pass changes and capture stalls. The workload run of the testbench measures
 28,401 cycles between patterns, capture stalls included.
 
 Size at the first synthesis
@@ -888,11 +892,12 @@ Clocking
   pins included. A channel's registers sit its own insertion behind its
   clock pin, so the top clocks the four channel pins that much earlier than
   its own registers (see the top's tree below).
-- Bank read at SS, bank 3 to channel 0: 240 ps macro (218 ps and its 10%
-  typical-view derate), about 190 ps of repeated M6 wire over 460 um, four
-  logic levels at about 40 ps (two for the set select, two for the channel
-  select), 33 ps scan flop setup, 28 ps uncertainty and about 30 ps of
-  derate leave about 260 ps for skew and margin. Measured, both directions
+- Bank read at SS, bank 3 to channel 0 (an estimate, see "SRAM timing at
+  SS and FF" below): 349 ps macro (218 ps and its 1.60 derate), about
+  190 ps of repeated M6 wire over 460 um, four logic levels at about 40 ps
+  (two for the set select, two for the channel select), 33 ps scan flop
+  setup, 28 ps uncertainty and about 30 ps of derate leave about 150 ps for
+  skew and margin. Measured, both directions
   of the bank paths are tight: after top-14's tree the reads and the
   requests were both repaired just to the 30 ps margin. They are closed by
   the repairs (LVT and SLVT cells within the 28% share) and by the SRAM
@@ -918,6 +923,49 @@ Clocking
   at each level.
 - Hold is repaired at FF with 8 ps uncertainty and the macro pins' 50 ps
   hold.
+
+SRAM timing at SS and FF
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's ``fakeram_256x128`` has one timing view, at TT (0.7 V, 25 C):
+218 ps from clock to ``rd_out`` and 50 ps of setup and of hold at every
+input. Nothing in the kit gives the macro at SS (0.63 V, 100 C) or FF
+(0.77 V, 0 C), so we derate it by the corner spread of the kit's own cells.
+``scripts/sram_derate/corner_spread.py`` divides every entry over 5 ps of
+the RVT Liberty tables at SS and FF by the same entry at TT (its output is
+``scripts/sram_derate/corner_spread.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs of the kit's RVT cells
+     - SS / TT (min, median, max)
+     - FF / TT (min, median, max)
+   * - flop clock to output (1,176 entries)
+     - 1.39, 1.48, 1.60
+     - 0.67, 0.71, 0.74
+   * - flop setup
+     - 0.03, 1.39, 2.39
+     - 0.33, 0.76, 1.92
+   * - flop hold
+     - 0.27, 1.42, 3.47
+     - 0.04, 0.71, 1.46
+   * - inverters and buffers
+     - 1.12, 1.39, 1.62
+     - 0.51, 0.75, 0.84
+   * - gates (SIMPLE, AO, OA)
+     - 1.09, 1.44, 1.89
+     - 0.14, 0.73, 0.88
+
+The macro's read is a clocked output, so its delay takes the bounds of the
+flops' clock to output both ways: late 1.60 and early 0.67, in every corner
+since one SDC serves them all. At SS the read comes to 349 ps. The setup
+requirement takes the late bound too (80 ps). The hold requirement stays at
+its typical 50 ps. At FF that lies above the flops' median (0.71), but not
+at their largest ratio, and at SS the flops' hold grows by a median 1.42,
+which would make 71 ps, so the hold margins at the macro pins are given
+below against both figures. Every timing figure of a path through a macro
+rests on this derate of a typical view and is an estimate.
 
 The top's core_clk tree
 ~~~~~~~~~~~~~~~~~~~~~~~
