@@ -119,8 +119,12 @@ cycles apart (interface, "Core clock range").
 
 Every pair of clocks is asynchronous. In the ``shift`` mode every clock runs
 at 10 ns with 300 ps of setup uncertainty. The block was timed with 5% OCV
-on cells and nets, early and late, and 10% on the SRAMs, whose timing view
-is typical only.
+on cells and nets, early and late. The SRAMs have a typical timing view
+only. Their delays are derated by 1.60 late and 0.67 early and their setup
+requirement by 1.60, the bounds of the kit's own flop clock-to-output
+spread at SS and FF (plan, "SRAM timing at SS and FF"), so every slack of a
+path that starts or ends at an SRAM is an estimate. The clock and port
+figures below do not pass through an SRAM.
 
 Insertion from the block's pin to the register clock pins, SRAM clock pins
 and the channels' registers included (release-1.1, extracted, no

@@ -3,9 +3,12 @@
 # applied to a copy of the sources (eco/apply.sh), the changed registers'
 # cones found by comparing the two syntheses (eco/cones.py), placed beside
 # the cells that they connect to (eco/patch.tcl), routed (eco/route.tcl),
-# repaired and finished. Release 1.3 was made this way (the MORE flag); its
+# repaired and finished. Release 1.3 was made this way (the MORE flag). Its
 # patches are part of the sources since release 2.0, so eco/ holds no patch
-# and make eco1 stops until one is written. Every stage is keyed by the
+# and make eco1 stops until one is written. Release 1.3's patches and its
+# sign-off configuration are kept in eco/release-1.3, outside the build and
+# CI; they run at commit d4c8f02 (tag release-1.3), as eco/*.patch and
+# signoff/bdd_top_eco1.toml there. Every stage is keyed by the
 # content of what it reads, as the flow's stages are.
 ECO1 := build/eco1
 ECO1_SRC := $(ECO1)/src
