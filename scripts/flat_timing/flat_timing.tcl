@@ -111,6 +111,31 @@ foreach side {max min} name {setup hold} {
   verdict [expr {$worst >= 0}] [format "%s WNS %.1f ps, TNS %.1f ps" $name [expr {$worst * 1e12}] [expr {$total * 1e12}]]
 }
 
+# WORST PATHS
+# The worst setup and hold path through (-through) or to (-to) a set of
+# pins, as a verdict line and a full report named after the group. With
+# hold_extra, the hold line also gives the slack against a requirement that
+# many ps larger.
+proc worst_paths {how pins label group {hold_extra 0}} {
+  foreach side {max min} name {setup hold} {
+    set paths [find_timing_paths $how $pins -path_delay $side -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+      verdict 0 "no $name path $label"
+      continue
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    set text [format "%s %s, worst slack %.1f ps from %s to %s" $name $label $slack \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    if {$name eq "hold" && $hold_extra > 0} {
+      append text [format " (%.1f ps against a requirement %.0f ps larger)" [expr {$slack - $hold_extra}] $hold_extra]
+    }
+    verdict [expr {$slack >= 0}] $text
+    report_checks $how $pins -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+      > $::env(BDD_OUT)/${group}_${name}_$::env(BDD_MODE)_$::env(BDD_CORNER).rpt
+  }
+}
+
 # BANK PORTS
 # Reads into the channels, then requests out of them to the banks.
 set read_data [get_pins -quiet u_channel*/mem_rd_data*]
@@ -118,21 +143,40 @@ set requests [get_pins -quiet {u_channel*/mem_rd_en u_channel*/mem_rd_set* u_cha
 foreach {group pins} [list mem_rd_data $read_data requests $requests] {
   if {[llength $pins] == 0} {
     verdict 0 "no $group pins on the channels"
-    continue
+  } else {
+    worst_paths -through $pins "through $group" $group
   }
-  foreach side {max min} name {setup hold} {
-    set paths [find_timing_paths -through $pins -path_delay $side -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
-    if {[llength $paths] == 0} {
-      verdict 0 "no $name path through the $group pins"
-      continue
+}
+
+# SRAM INPUTS
+# Every path that ends at a macro's data, address and enable pins, from the
+# channels and from the top's own registers. The hold requirement there is
+# the typical view's 50 ps; the hold line also gives the slack against
+# 71 ps, the flops' median hold spread at SS applied to it (plan, "SRAM
+# timing at SS and FF").
+set sram_cell fakeram_256x128
+if {[info exists ::env(BDD_SRAM_CELL)]} {
+  set sram_cell $::env(BDD_SRAM_CELL)
+}
+set srams [get_cells -quiet -hierarchical -filter "ref_name == $sram_cell"]
+set sram_inputs {}
+foreach sram $srams {
+  foreach pin [get_pins -quiet -of_objects $sram -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "clk"} {
+      lappend sram_inputs $pin
     }
-    set path [lindex $paths 0]
-    set slack [get_property $path slack]
-    verdict [expr {$slack >= 0}] [format "%s through %s, worst slack %.1f ps from %s to %s" $name $group $slack \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-    report_checks -through $pins -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
-      > $::env(BDD_OUT)/${group}_${name}_$::env(BDD_MODE)_$::env(BDD_CORNER).rpt
   }
+}
+# In shift mode the SRAM clock gates' test enable is held at 1 by case
+# analysis, and OpenSTA passes no clock edge through a gate so held: the
+# macros are unclocked here and have no path to time. The sign-off times
+# them; this check says so and judges func mode only.
+if {[llength $srams] != 16 || [llength $sram_inputs] == 0} {
+  verdict 0 "[llength $srams] SRAM macros and [llength $sram_inputs] SRAM input pins found, 16 macros expected"
+} elseif {$::env(BDD_MODE) eq "shift"} {
+  puts "SKIP $::env(BDD_MODE) $::env(BDD_CORNER) SRAM inputs not timed: the SRAM clock gates' test enable is held at 1, and no clock edge passes them in this analysis"
+} else {
+  worst_paths -to $sram_inputs "to SRAM inputs" sram_inputs 21.0
 }
 puts "DONE $::env(BDD_MODE) $::env(BDD_CORNER)"
 exit [expr {$failures > 0}]

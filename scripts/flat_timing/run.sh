@@ -27,13 +27,13 @@ export BDD_OUT=$build
 # the constraints counts as a failure to load.
 passed=0
 failed=0
-for mode in func shift; do
-  for corner in slow fast; do
+for mode in ${MODES:-func shift}; do
+  for corner in ${CORNERS:-slow fast}; do
     log=$build/${mode}_$corner.log
     BDD_MODE=$mode BDD_CORNER=$corner BDD_SDC=constraints/bdd_top.$mode.sdc \
       timeout "$limit" sta -no_init -no_splash -exit scripts/flat_timing/flat_timing.tcl > "$log" 2>&1
     status=$?
-    grep -E '^(PASS|FAIL|unlinked|unannotated) ' "$log"
+    grep -E '^(PASS|FAIL|SKIP|unlinked|unannotated) ' "$log"
     passed=$((passed + $(grep -c '^PASS ' "$log")))
     failed=$((failed + $(grep -c '^FAIL ' "$log")))
     warnings=$(grep -E '^(Warning|Error)' "$log" | grep -vE '^Warning (1212|1010):' )

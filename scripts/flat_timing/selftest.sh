@@ -55,6 +55,18 @@ expect_fail no_tool '^FAIL sta not found' env PATH=/usr/bin:/bin bash scripts/fl
   "$build/top.v" "$build/top.spef" "$build/channel.v" "$build/channel.spef"
 expect_fail unlinked '^FAIL func slow 1 of 1 leaf cells without a Liberty cell' bash scripts/flat_timing/run.sh \
   "$build/top.v" "$build/top.spef" "$build/channel.v" "$build/channel.spef"
+# The shipped layouts with the SRAM macros looked up under another name:
+# the SRAM input check finds no macro (needs make layouts).
+top_v=build/bdd_top/results/6_final.v
+channel_v=build/bdd_channel/results/6_final.v
+if [ -s "$top_v" ] && [ -s "$channel_v" ]; then
+  expect_fail no_srams '^FAIL func slow 0 SRAM macros and 0 SRAM input pins found' \
+    env MODES=func CORNERS=slow BDD_SRAM_CELL=no_such_macro bash scripts/flat_timing/run.sh \
+    "$top_v" build/bdd_top/results/6_final.spef "$channel_v" build/bdd_channel/results/6_final.spef
+else
+  echo "FAIL no_srams: $top_v and $channel_v needed (make layouts)"
+  failed=$((failed + 1))
+fi
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
