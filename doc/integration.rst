@@ -120,11 +120,16 @@ cycles apart (interface, "Core clock range").
 Every pair of clocks is asynchronous. In the ``shift`` mode every clock runs
 at 10 ns with 300 ps of setup uncertainty. The block was timed with 5% OCV
 on cells and nets, early and late. The SRAMs have a typical timing view
-only. Their delays are derated by 1.60 late and 0.67 early and their setup
-requirement by 1.60, the bounds of the kit's own flop clock-to-output
-spread at SS and FF (plan, "SRAM timing at SS and FF"), so every slack of a
-path that starts or ends at an SRAM is an estimate. The clock and port
-figures below do not pass through an SRAM.
+only, so every slack of a path that starts or ends at an SRAM is an
+estimate. Release 1.3 derated their delays by a flat 10%, which has no
+derived basis. The present constraints take them 1.60 late and 0.67 early
+and their setup requirement 1.60 late, the bounds of the kit's own flop
+clock-to-output spread at SS and FF (plan, "SRAM timing at SS and FF").
+Under that derate release 2.0's latest layouts (top-25 on channel-16) miss
+setup at SS on the bank reads by 71.0 ps and on the requests by 12.9 ps in
+flat timing, and keep +28.3 ps of hold at the SRAM inputs at FF (all
+estimates; see "Open items"). The clock and port figures below do not pass
+through an SRAM.
 
 Insertion from the block's pin to the register clock pins, SRAM clock pins
 and the channels' registers included (release-1.1, extracted, no
@@ -483,6 +488,14 @@ Open items
   (25 of 30 caught against 26) and on the ECO's goal for rerouted nets
   (109 against 98, release-1.3); the latter is a measure of the ECO's
   size, not a fault in the layout, whose routing, DRC and LVS checks pass.
+- Setup at SS through the SRAMs rests on the derate of their typical
+  view. With the derate of the present constraints, release 2.0's latest
+  layouts (top-25 on channel-16, not yet released) miss it: -37.6 ps at
+  the top's sign-off and -71.0 ps in flat timing on the bank reads, -12.9
+  ps on the requests (estimates). The bank read closes with those layouts'
+  clocks if the macro's real read at SS is at most about 1.28 times its
+  typical 218 ps. A chip that uses a macro with a real SS view should time
+  these paths with it.
 - Release 1.3's ECO moves the worst setup path of the top to
   ``pk_data[57]`` (+32.8 ps at SS, from +35.1 ps on ``pk_data`` in
   release 1.2); the new output ``pk_data[35]`` has +71.9 ps (eco-1).

@@ -897,12 +897,14 @@ Clocking
   190 ps of repeated M6 wire over 460 um, four logic levels at about 40 ps
   (two for the set select, two for the channel select), 33 ps scan flop
   setup, 28 ps uncertainty and about 30 ps of derate leave about 150 ps for
-  skew and margin. Measured, both directions
-  of the bank paths are tight: after top-14's tree the reads and the
-  requests were both repaired just to the 30 ps margin. They are closed by
-  the repairs (LVT and SLVT cells within the 28% share) and by the SRAM
-  clocks' lead on the top's registers, not by a request register, which
-  would cost a cycle of read latency.
+  skew and margin. Measured on top-25, the read misses by 71.0 ps at SS
+  (see "SRAM timing at SS and FF"): the SRAM clock stands after the
+  channel's read registers, not before, and the wire and its repeaters
+  take more than 190 ps. Both directions of the bank paths are tight, and
+  the requests miss too (-12.9 ps). The repairs (LVT and SLVT cells within
+  the 28% share) and the SRAM clocks' place against the top's registers
+  are what closes them; a request or read register would cost a cycle of
+  read latency, which the architecture does not give.
 - The channel's read-data port registers (``u_ctrl/data_q``, 128 of them
   beside the ``mem_rd_data`` pins on its north edge) are clocked from a
   branch of their own (``flow/bdd_channel/read_clock.tcl``). Left on the
@@ -966,6 +968,47 @@ at their largest ratio, and at SS the flops' hold grows by a median 1.42,
 which would make 71 ps, so the hold margins at the macro pins are given
 below against both figures. Every timing figure of a path through a macro
 rests on this derate of a typical view and is an estimate.
+
+Measured under this derate in flat timing of the top with its four
+channels (``make flat-timing``, top-25 on channel-16, func mode), all
+estimates. Shift mode passes there, but flat timing does not reach the
+SRAM pins in it: the SRAM gates' test enable is held at 1 in that mode,
+and OpenSTA passes no clock edge through a gate so held. The top's
+sign-off, which times them, passes hold in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - SS
+     - FF
+   * - bank read, ``rd_out`` to the channel's port register (setup)
+     - -71.0 ps (bank 3 to channel 0, ``rd_out[8]``): missed
+     - +118.5 ps
+   * - requests, channel register to the macro's inputs (setup)
+     - -12.9 ps (channel 0 to bank 3, ``wd_in[72]``): missed
+     - +202.7 ps
+   * - hold at the macro's inputs, against the view's 50 ps
+     - +127.3 ps
+     - +28.3 ps
+   * - the same against 71 ps (the flops' median hold spread at SS)
+     - +106.3 ps
+     - +7.3 ps
+   * - bank read, hold at the channel's port register
+     - +208.6 ps
+     - +108.0 ps
+
+The hold at the macro's inputs is least on the template address from the
+APB registers (``u_apb/tmpl_addr_q``). The bank read misses because the
+derated read (348.8 ps) leaves the path's wire, two select levels in the
+bank, one in the crossbar and the channel's hold buffer and port logic
+too little of the cycle; the SRAM clock pin of bank 3 stands 63.5 ps after
+the channel 0 read registers' clock at SS, which the requests need. The
+two directions together miss by about 84 ps, so no placement of the SRAM
+clock closes both: moving it earlier trades the read's miss for the
+requests'. The bank read closes at SS only if the macro's real read at SS
+is at most about 1.28 times its typical 218 ps (279 ps) with the clocks
+as they stand. Both misses are listed in ``signoff/pending``.
 
 The top's core_clk tree
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1131,13 +1174,15 @@ channel 0, about 460 um of repeated M6 at about 190 ps.
    * - ``mem_rd_data``
      - in
      - 600
-     - macro 240 (218 and its 10% derate), wire 190, set and channel
-       selects 160 (four levels at 40)
+     - macro 349 (218 and its 1.60 derate, an estimate), wire 190, set
+       and channel selects 160 (four levels at 40): 699, over the budget
+       by 99 (see below)
    * - ``mem_rd_*``, ``mem_wr_*``
      - out
      - 550
      - bank select 90, wire 190, hold buffers at the macro pins 120, macro
-       setup 55, SRAM clock up to 80 early
+       setup 80 (50 and its 1.60 derate, an estimate), SRAM clock up to 80
+       early: 560, over the budget by 10
    * - ``seq_*``, ``cand_ready``, ``core_rst_n``
      - in
      - 300
@@ -1163,7 +1208,15 @@ Inside the channel this leaves:
 
 The budgets are the input and output delays of
 ``constraints/bdd_channel.func.sdc``, and the shift-mode file keeps the
-same figures at 10 ns. The link ports are timed against their pins instead,
+same figures at 10 ns. The two bank budgets were set when the macro was
+derated by 10%, and they are kept: with the derate of "SRAM timing at SS
+and FF" the outside of the bank read needs 699 ps and that of the requests
+560 ps, so these paths cannot both meet their budgets at SS. Inside the
+channel the read is only the pin's wire and one buffer into the port
+register, and the request leaves a register with at most a buffer after
+it, so a smaller budget would change nothing that the channel can do. The
+bank paths are judged across both levels in flat timing, which misses
+them at SS (see "SRAM timing at SS and FF"). The link ports are timed against their pins instead,
 and the scan ports against their chain's clock.
 
 Paths across the channel edge

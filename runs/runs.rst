@@ -449,3 +449,25 @@ that the stage does not produce.
      - 0
      - 3,625 (sign-off)
      - `layouts-2.0 <layouts-2.0.rst>`_
+   * - channel-16
+     - channel
+     - 1845345 (one-butterfly mend, SRAM derate of b8a5a0c); working build, ``make layouts THREADS=8``
+     - RTL to GDS and views from the mended RTL; sign-off PASS with ``--record``, 27 checks; 15.08 mW; no slew pin over the limit
+     - +47.9 (sign-off)
+     - 0.00
+     - +9.6 (sign-off)
+     - 0
+     - 0
+     - 6,824 (sign-off)
+     - `layouts-2.0-mended <layouts-2.0-mended.rst>`_
+   * - top-25
+     - top
+     - 1845345; working build, ``make layouts THREADS=8`` on channel-16
+     - RTL to GDS with the SRAM derated 1.60 late and 0.67 early; sign-off OPEN on slack (estimate), clock slew at TT and mutants; 161.84 mW; flat timing misses setup at SS (bank read -71.0 ps, estimate); block skew and reset X-check pass
+     - -37.6 (sign-off, estimate); flat -71.0
+     - -0.38
+     - +5.5 (sign-off, SS); flat +8.0 at FF
+     - 0
+     - 0
+     - 3,787 (sign-off)
+     - `layouts-2.0-mended <layouts-2.0-mended.rst>`_

@@ -1,32 +1,32 @@
 name,figure,value
 bdd_channel,bench_pattern_cycles,28342
-bdd_channel,cell_area_um2,7002.64
-bdd_channel,core_area_um2,11493.2
-bdd_channel,die_area_um2,11963.1
+bdd_channel,cell_area_um2,6824.01
+bdd_channel,core_area_um2,10807.9
+bdd_channel,die_area_um2,11262.5
 bdd_channel,excepted_endpoints,92
 bdd_channel,exceptions,26
-bdd_channel,hold_slack_ns,0.004851
+bdd_channel,hold_slack_ns,0.009649
 bdd_channel,max_delays_ns,13.443
 bdd_channel,period_ns,0.943
-bdd_channel,power_mw,19.376
-bdd_channel,setup_slack_ns,0.055449
-bdd_channel,synth_cells,48062
-bdd_channel,timed_endpoints,27960
-bdd_channel,wire_length_um,208318
+bdd_channel,power_mw,15.0786
+bdd_channel,setup_slack_ns,0.047933
+bdd_channel,synth_cells,44254
+bdd_channel,timed_endpoints,28022
+bdd_channel,wire_length_um,193706
 bdd_top,bench_pattern_cycles,28342
-bdd_top,cell_area_um2,3481.79
-bdd_top,core_area_um2,134491
-bdd_top,die_area_um2,136105
+bdd_top,cell_area_um2,3787.1
+bdd_top,core_area_um2,129755
+bdd_top,die_area_um2,131346
 bdd_top,excepted_endpoints,1124
 bdd_top,exceptions,50
-bdd_top,hold_slack_ns,0.003658
+bdd_top,hold_slack_ns,0.005481
 bdd_top,max_delays_ns,13.443
 bdd_top,period_ns,0.943
-bdd_top,power_mw,198.198
-bdd_top,setup_slack_ns,0.035107
-bdd_top,synth_cells,19531
-bdd_top,timed_endpoints,17204
-bdd_top,wire_length_um,689922
+bdd_top,power_mw,161.838
+bdd_top,setup_slack_ns,-0.037571
+bdd_top,synth_cells,18051
+bdd_top,timed_endpoints,17354
+bdd_top,wire_length_um,694834
 bdd_top_eco1,bench_pattern_cycles,28342
 bdd_top_eco1,cell_area_um2,3485.16
 bdd_top_eco1,core_area_um2,134491
