@@ -5,8 +5,7 @@ Both levels built again from RTL, once, with the two changes of this
 round: the channel's ``BUTTERFLIES = 1`` build mended (RTL), and the SRAM
 macro timed at SS and FF with a derate taken from the kit's corner spread
 (both modes' top constraints). This is not a release run: it ran in the
-working build, not from a clean clone into an empty folder, and no
-hand-off views were written from it.
+working build, not from a clean clone into an empty folder.
 
 What was run
 ------------
@@ -284,11 +283,25 @@ Against top-24
      - 27 of 32
      - 32 of 32
 
+Hand-off views
+--------------
+
+``make views RUN=top-25 CHANNEL_RUN=channel-16 THREADS=2`` in the working
+build at commit d13a54c: every file written and the check passes 28 of 28.
+The top's models lie within 1.10 ps of the routed top on the output arcs
+at SS (``apb_prdata[23]``), 0.76 ps at FF and 0.85 ps at TT
+(``pk_data[54]``), and within 0.01 ps on the input arcs; no netlist or SPEF
+name holds an absolute path. The models give one delay for each output
+arc, the latest: the earliest arrival lies up to 145.65 ps before it at SS,
+89.42 ps at FF and 109.47 ps at TT (``pk_data[62]``). The manifest notes that the
+checkout differed in ``doc/lane_skew.rst``, which the step rewrites; that
+file keeps release 1.3's table in the repository. The SRAM paths inside
+the top's models rest on the derate and are estimates.
+
 What was not run or not met
 ---------------------------
 
-- No clean-clone release run and no hand-off views (``make views``) of
-  these layouts.
+- No clean-clone release run of these layouts.
 - Setup at SS through the SRAMs, clock slew at TT at the top, the top's
   mutants and the view comparison are missed and listed in
   ``signoff/pending``.

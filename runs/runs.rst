@@ -463,7 +463,7 @@ that the stage does not produce.
    * - top-25
      - top
      - 1845345; working build, ``make layouts THREADS=8`` on channel-16
-     - RTL to GDS with the SRAM derated 1.60 late and 0.67 early; sign-off OPEN on slack (estimate), clock slew at TT and mutants; 161.84 mW; flat timing misses setup at SS (bank read -71.0 ps, estimate); block skew and reset X-check pass
+     - RTL to GDS with the SRAM derated 1.60 late and 0.67 early; sign-off OPEN on slack (estimate), clock slew at TT and mutants; 161.84 mW; flat timing misses setup at SS (bank read -71.0 ps, estimate); block skew and reset X-check pass; hand-off views 28 of 28
      - -37.6 (sign-off, estimate); flat -71.0
      - -0.38
      - +5.5 (sign-off, SS); flat +8.0 at FF

@@ -41,9 +41,11 @@ command then gave:
   both are listed. Every other own check passes, the block's clock skew
   and the reset X-check included, which failed on top-24.
 
-Release 2.0 is not yet released: no clean-clone release run and no
-hand-off views of these layouts have been made, and its top does not meet
-setup at SS under the SRAM derate.
+Release 2.0 is not yet released: no clean-clone release run has been
+made, and its top does not meet setup at SS under the SRAM derate. The
+hand-off views of these layouts were written in the working build (`make
+views RUN=top-25 CHANNEL_RUN=channel-16` at commit d13a54c) and pass
+their own check, 28 of 28.
 
 ## The SRAM derate and what rests on it
 
@@ -98,7 +100,7 @@ that rests on the SRAM's typical-only view.
 | Plain channels between partitions | at most 12 um | widest 10.368 um, narrowest 0.912 um | same | `make layout-facts` |
 | Link FIFO at the lowest `core_clk` rate, 450 MHz | at most 7 of 8 entries, no point lost | 3 entries in every FIFO, no point lost | same | `make link-fifo` |
 | Mutants | 26 of 30, 14 of 20 control | top 25 of 30 (listed), control 17 of 20; channel passes (27 of 30, 16 of 20) | 25 of 30 | sign-off |
-| Hand-off views against the routed top | within 5 ps | not written for release 2.0's layouts | 28 of 28 checks | `make views` |
+| Hand-off views against the routed top | within 5 ps | input arcs within 0.01 ps, output arcs within 1.10 ps (SS), 0.76 ps (FF) and 0.85 ps (TT); no absolute path in a name; 28 of 28 checks | 28 of 28 checks | `make views` |
 
 ## Open items
 
