@@ -78,7 +78,7 @@ that rests on the SRAM's typical-only view.
 | Placed cells (estimates: 26,000 a channel, 17,000 of the top's own, about 121,000 in all) | estimates | channel 48,325, top's own 26,502, block 219,802; two butterflies a channel, load-enable muxes, scan, hold buffers and spare cells make the difference (plan, "Size at the first synthesis") | 50,084; 25,004; 225,340 | sign-off `placed_cells` |
 | Channel sign-off, both modes | SIGNOFF PASS | PASS, 27 checks; setup +47.9 ps at SS, hold +9.6 ps (its bank port budgets were set from the SRAM's typical view with 10%, an estimate; flat timing judges those paths) | PASS | sign-off |
 | Top sign-off, both modes | SIGNOFF PASS | OPEN: setup -37.6 ps at SS (estimate, listed), clock slew (listed), mutants (listed); hold +5.5 ps at SS, +8.0 ps at FF | OPEN (mutants, ECO goal) | sign-off |
-| Flat timing, top with four channels, SS and FF, both modes | slack at least 0 | setup -71.0 ps at SS (estimate; bank read -71.0 ps, requests -12.9 ps), +118.5 ps at FF; hold +5.5 ps at SS, +8.0 ps at FF; shift mode passes | setup +10.6 ps, hold +2.8 ps (10% SRAM derate) | `make flat-timing` |
+| Flat timing, top with four channels, SS and FF, both modes | slack at least 0 | setup -71.0 ps at SS (estimate; bank read -71.0 ps, requests -12.9 ps), +118.5 ps at FF; hold +5.5 ps at SS, +8.0 ps at FF; shift mode passes | setup +10.6 ps (estimate, with a flat 10% SRAM derate), hold +2.8 ps | `make flat-timing` |
 | Hold at the SRAM inputs | at least 0 against the view's 50 ps | func mode: +28.3 ps at FF, +127.3 ps at SS (estimate); shift mode not timed by this check (skipped: the SRAM gates' test enable is held at 1 there, and OpenSTA passes no clock edge through such a gate; the sign-off times that mode) | not measured | `make flat-timing` |
 | Channel outline | derived at the freeze | 99.792 x 112.86 um (11,263 um2) | 99.792 x 119.88 um | sign-off |
 | Top die | | 440.64 x 298.08 um (131,346 um2) | 136,105 um2 | sign-off |
