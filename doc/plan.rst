@@ -1079,10 +1079,14 @@ whole buffers of about 27 ps on the register chain, never later than
 36.8 ps ahead. Top-24 (release 2.0's RTL, on channel-15's views) gives the
 H its own chain behind the macro gates and came out 16.0 ps ahead. The
 channel's insertion is 22 ps later on channel-15, whose gated branches
-add a level. Registers more than 40 um from their leaf buffer get a copy
-of it beside them (four leaves on top-16), since a band leaf that reached
-peak port registers 62 um down a channel gap gave them 70 ps of clock slew
-at TT on top-15. The final figures are in the run records.
+add a level. Every buffer that drives a register's clock pin is a leaf,
+whatever the tree builder named it, those at the end of the branches
+behind clock gates included. Registers more than 40 um from their leaf
+buffer get a copy of it near them, fed from the leaf's own input: one copy
+for each group of far registers within 40 um of the farthest one left,
+at the group's centre. A BUFx24 leaf that reaches registers spread wider
+than that gives their clock pins more than the 60 ps of slew at TT that
+the sign-off allows. The final figures are in the run records.
 
 Clock gates (``bdd_clock_gate``, on the kit's ICG cell) open while their
 domain is in reset, so that synchronous resets reach the registers behind

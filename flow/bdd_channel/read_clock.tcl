@@ -159,13 +159,20 @@ proc read_offsets {} {
   return $offsets
 }
 
-# Leaves that served only read-data registers go.
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
+# Clock buffers that served only read-data registers go, whatever the tree
+# builder named them, and then any buffer that drove only those.
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Y]
+    if {![string match BUF* [[$inst getMaster] getName]] || $output eq "NULL"} continue
+    set net [$output getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set removed 1
+    }
   }
 }
 

@@ -250,45 +250,86 @@ dict for {name inputs} $late_leaves {
 utl::info FLW 960 "Late leaves: [dict size $late_leaves] branches late, $split given a buffer of their own"
 
 # FAR SINKS
-# One leaf in the band also clocked peak port registers 62 um down the gap
-# between channels 1 and 2, and their clock pins read 70 ps of slew at TT
-# against 60 (top-15). Registers more than 40 um from their leaf buffer
-# get a copy of it at their centre, fed from the leaf's own input, so that
-# they stay at the leaf's level.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_* [$inst getName]]} {
-    lappend leaves $inst
+# A leaf is any buffer that drives a register's clock pin, whatever the
+# tree builder named it: the leaves of the register tree and the last
+# buffers of the branches behind clock gates alike. Registers more than
+# 40 um from their leaf buffer get a copy of it near them, fed from the
+# leaf's own input, so that they stay at the leaf's level. Far registers
+# are taken a group at a time: the farthest left and every far register
+# within 40 um of it, with the copy at the group's centre. A long wire
+# from a BUFx24 to spread registers took clock pins over the slew limit
+# of 60 ps at TT (top-15, and top-25 behind the APB template registers'
+# gate).
+proc register_clock_iterms {} {
+  set iterms {}
+  foreach pin [all_registers -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match {ICG*} $master] && $master ne "bdd_channel" && ![string match fakeram* $master]} {
+      lappend iterms [sta::sta_to_db_pin $pin]
+    }
+  }
+  return $iterms
+}
+
+proc manhattan {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+set far_radius [expr {40 * $micron}]
+set sinks_by_leaf {}
+foreach iterm [register_clock_iterms] {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    dict lappend sinks_by_leaf [[$driver getInst] getName] $iterm
   }
 }
 set far_leaves 0
-foreach leaf $leaves {
-  lassign [center [$leaf getBBox]] x y
+set far_copies 0
+dict for {name sinks} $sinks_by_leaf {
+  set leaf [$block findInst $name]
+  set here [center [$leaf getBBox]]
   set far {}
-  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [center [[$iterm getInst] getBBox]] sink_x sink_y
-    if {abs($sink_x - $x) + abs($sink_y - $y) > 40 * $micron} {
-      lappend far $iterm
+  foreach iterm $sinks {
+    set where [center [[$iterm getInst] getBBox]]
+    set distance [manhattan $where $here]
+    if {$distance > $far_radius} {
+      lappend far [list $distance $iterm $where]
     }
   }
   if {![llength $far]} continue
-  set far_x 0
-  set far_y 0
-  foreach iterm $far {
-    lassign [center [[$iterm getInst] getBBox]] sink_x sink_y
-    set far_x [expr {$far_x + $sink_x / [llength $far]}]
-    set far_y [expr {$far_y + $sink_y / [llength $far]}]
-  }
-  set net [clock_buffer [$leaf getName]_far [[$leaf findITerm A] getNet] $far_x $far_y [$leaf getMaster]]
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $net
-  }
   incr far_leaves
-  utl::info FLW 961 "Far sinks: [llength $far] registers of [$leaf getName] moved to a copy at ([expr {$far_x / $micron}], [expr {$far_y / $micron}]) um"
+  set far [lsort -real -decreasing -index 0 $far]
+  set copy 0
+  while {[llength $far]} {
+    set seed [lindex $far 0 2]
+    set group {}
+    set rest {}
+    foreach entry $far {
+      if {[manhattan [lindex $entry 2] $seed] <= $far_radius} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set group_x 0
+    set group_y 0
+    foreach entry $group {
+      set group_x [expr {$group_x + [lindex $entry 2 0] / [llength $group]}]
+      set group_y [expr {$group_y + [lindex $entry 2 1] / [llength $group]}]
+    }
+    set net [clock_buffer ${name}_far$copy [[$leaf findITerm A] getNet] $group_x $group_y [$leaf getMaster]]
+    foreach entry $group {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    utl::info FLW 961 "Far sinks: [llength $group] registers of $name moved to a copy at ([expr {$group_x / $micron}], [expr {$group_y / $micron}]) um"
+    incr copy
+    incr far_copies
+  }
 }
-utl::info FLW 962 "Far sinks: $far_leaves leaves gave their far registers a copy of their buffer"
+utl::info FLW 962 "Far sinks: $far_leaves of [dict size $sinks_by_leaf] leaves gave their far registers $far_copies copies of their buffer"
 
 # BALANCE
 # A chain at the pin holds the top's registers at the channels' registers
