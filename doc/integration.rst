@@ -125,9 +125,9 @@ estimate. Release 1.3 derated their delays by a flat 10%, which has no
 derived basis. The present constraints take them 1.60 late and 0.67 early
 and their setup requirement 1.60 late, the bounds of the kit's own flop
 clock-to-output spread at SS and FF (plan, "SRAM timing at SS and FF").
-Under that derate release 2.0's latest layouts (top-25 on channel-16) miss
-setup at SS on the bank reads by 71.0 ps and on the requests by 12.9 ps in
-flat timing, and keep +28.3 ps of hold at the SRAM inputs at FF (all
+Under that derate release 2.0's latest layouts (top-26 on channel-16) miss
+setup at SS on the bank reads by 71.2 ps and on the requests by 14.2 ps in
+flat timing, and keep +32.9 ps of hold at the SRAM inputs at FF (all
 estimates; see "Open items"). The clock and port figures below do not pass
 through an SRAM.
 
@@ -490,8 +490,8 @@ Open items
   size, not a fault in the layout, whose routing, DRC and LVS checks pass.
 - Setup at SS through the SRAMs rests on the derate of their typical
   view. With the derate of the present constraints, release 2.0's latest
-  layouts (top-25 on channel-16, not yet released) miss it: -37.6 ps at
-  the top's sign-off and -71.0 ps in flat timing on the bank reads, -12.9
+  layouts (top-26 on channel-16, not yet released) miss it: -44.9 ps at
+  the top's sign-off and -71.2 ps in flat timing on the bank reads, -14.2
   ps on the requests (estimates). The bank read closes with those layouts'
   clocks if the macro's real read at SS is at most about 1.28 times its
   typical 218 ps. A chip that uses a macro with a real SS view should time

@@ -471,3 +471,14 @@ that the stage does not produce.
      - 0
      - 3,787 (sign-off)
      - `layouts-2.0-mended <layouts-2.0-mended.rst>`_
+   * - top-26
+     - top
+     - 67b20fb (clock leaves taken by what they drive, gated branches included); working build, ``make layouts THREADS=8`` on channel-16
+     - top from its floorplan (same inputs as top-25) to GDS; sign-off OPEN on slack (estimate) and mutants, the clock check passes (worst register clock pin 32.9 ps at TT, top-25 74.06 ps); 161.88 mW; flat timing misses setup at SS (bank read -71.2 ps, estimate); hand-off views 28 of 28
+     - -44.9 (sign-off, estimate); flat -71.2
+     - -0.20
+     - +8.9 (sign-off, SS); +7.6 at FF
+     - 0
+     - 0
+     - 3,802 (sign-off)
+     - `clock-leaves-top-26 <clock-leaves-top-26.rst>`_

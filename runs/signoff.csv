@@ -14,19 +14,19 @@ bdd_channel,synth_cells,44254
 bdd_channel,timed_endpoints,28022
 bdd_channel,wire_length_um,193706
 bdd_top,bench_pattern_cycles,28342
-bdd_top,cell_area_um2,3787.1
+bdd_top,cell_area_um2,3802.11
 bdd_top,core_area_um2,129755
 bdd_top,die_area_um2,131346
 bdd_top,excepted_endpoints,1124
 bdd_top,exceptions,50
-bdd_top,hold_slack_ns,0.005481
+bdd_top,hold_slack_ns,0.007587
 bdd_top,max_delays_ns,13.443
 bdd_top,period_ns,0.943
-bdd_top,power_mw,161.838
-bdd_top,setup_slack_ns,-0.037571
+bdd_top,power_mw,161.88
+bdd_top,setup_slack_ns,-0.044901
 bdd_top,synth_cells,18051
 bdd_top,timed_endpoints,17354
-bdd_top,wire_length_um,694834
+bdd_top,wire_length_um,695524
 bdd_top_eco1,bench_pattern_cycles,28342
 bdd_top_eco1,cell_area_um2,3485.16
 bdd_top_eco1,core_area_um2,134491

@@ -11,7 +11,7 @@ refinement of each peak to a quarter pixel, the APB registers and the 64-bit
 peak record port. The block is built in ASAP7 with OpenROAD-flow-scripts and
 our own Tcl hooks.
 
-![Top layout with the SRAM row, the crossbar band and the channel row, routing shown (run top-25)](runs/pictures/top_run25_final.png)
+![Top layout with the SRAM row, the crossbar band and the channel row, routing shown (run top-26)](runs/pictures/top_run26_final.png)
 
 The block is **not signed off**. The last release is 1.3 (commit d4c8f02,
 tag release-1.3, run release-1.3): SIGNOFF PASS for `bdd_channel` and
@@ -26,25 +26,27 @@ Main builds release 2.0 from RTL, with MORE in the RTL, the power recovery
 a smaller channel outline), a channel whose parameter `BUTTERFLIES` works
 at 1 as at 2, and the SRAM timed at SS and FF with a derate taken from the
 kit's own corner spread (plan, "SRAM timing at SS and FF"). Its latest
-layouts are runs channel-16 and top-25 (`runs/layouts-2.0-mended.rst`),
-built from RTL in the working build at commit 1845345; every flow input
-of them is the same at this commit. `make signoff` and the sign-off
-command then gave:
+layouts are runs channel-16 (`runs/layouts-2.0-mended.rst`, built from RTL
+at commit 1845345) and top-26 (`runs/clock-leaves-top-26.rst`, built on
+channel-16 at commit 67b20fb, whose clock tree takes every buffer that
+drives a register's clock pin as a leaf, those behind clock gates
+included), both in the working build; every flow input of them is the
+same at this commit. The sign-off command and our own checks then gave:
 
-- `bdd_channel`: **SIGNOFF PASS**, 27 checks (run with `--record`, which
-  rewrote the channel's rows of `runs/signoff.csv`).
-- `bdd_top`: **SIGNOFF OPEN** on three listed misses: setup at SS
-  (-37.6 ps on the bank reads, an estimate that rests on the SRAM derate),
-  clock slew at TT (14 pins up to 74.06 ps) and the mutants (25 of 30).
-- Our own checks: flat timing misses setup at SS (bank read -71.0 ps,
-  requests -12.9 ps, estimates) and the view comparison fails as before;
-  both are listed. Every other own check passes, the block's clock skew
-  and the reset X-check included, which failed on top-24.
+- `bdd_channel`: **SIGNOFF PASS**, 28 checks, its figures equal to the
+  recorded ones of `runs/signoff.csv`.
+- `bdd_top`: **SIGNOFF OPEN** on two listed misses: setup at SS (-44.9 ps
+  on one bank read bit, an estimate that rests on the SRAM derate) and the
+  mutants (25 of 30). The clock check passes: the worst register clock pin
+  has 32.9 ps of slew at TT (limit 60).
+- Our own checks: flat timing misses setup at SS (bank read -71.2 ps,
+  requests -14.2 ps, estimates) and the view comparison fails as before;
+  both are listed. Every other own check passes.
 
 Release 2.0 is not yet released: no clean-clone release run has been
 made, and its top does not meet setup at SS under the SRAM derate. The
 hand-off views of these layouts were written in the working build (`make
-views RUN=top-25 CHANNEL_RUN=channel-16` at commit d13a54c) and pass
+views RUN=top-26 CHANNEL_RUN=channel-16` at commit 67b20fb) and pass
 their own check, 28 of 28.
 
 ## The SRAM derate and what rests on it
@@ -58,38 +60,38 @@ figure below of a path that starts or ends at an SRAM is an **estimate**,
 and so are power and IR drop, which count each SRAM at no less than the
 sign-off's 4 mW. With the earlier flat 10%, which had no derived basis,
 the bank read had +14.0 ps (release 1.3). Under the derate the bank read
-and the requests together miss by about 84 ps in flat timing at SS; the
+and the requests together miss by about 85 ps in flat timing at SS; the
 architecture fixes the bank read at one cycle, so no placement of the SRAM
-clock closes both. The hold at the SRAM inputs keeps +28.3 ps at FF and
-+127.3 ps at SS against 50 ps (+7.3 and +106.3 ps against 71 ps, the
+clock closes both. The hold at the SRAM inputs keeps +32.9 ps at FF and
++125.9 ps at SS against 50 ps (+11.9 and +104.9 ps against 71 ps, the
 flops' median hold spread at SS applied to it).
 
 ## Targets
 
-Release 2.0 figures are from runs channel-16 and top-25 and their
+Release 2.0 figures are from runs channel-16 and top-26 and their
 sign-off; release 1.3's from run release-1.3. "Estimate" marks a figure
 that rests on the SRAM's typical-only view.
 
-| Target | Limit | Release 2.0 (channel-16, top-25) | Release 1.3 | Source |
+| Target | Limit | Release 2.0 (channel-16, top-26) | Release 1.3 | Source |
 |---|---|---|---|---|
 | Cycles per pattern, sustained | at most 46,000 | 28,342 | 28,342 | sign-off bench `bench_pattern_cycles` |
 | One-butterfly channel, pattern of 16 refined peaks | about 70,000 in the plan's budget (69,160), at most 92,000 | 51,929 cycles; every pass, NMS and the refinement match the model | wrote 0 for half of every FFT and hybrid pass | `make unit-tests` (`tests/channel`, BUTTERFLIES 1) |
-| Block power at the sustained workload (TT, `func`) | at most 178 mW | 161.8 mW (estimate): four channels 60.3 mW (15.08 mW each), SRAMs 91.3 mW, the top's own cells 10.2 mW | 198.2 mW | sign-off `power_mw` |
-| Placed cells (estimates: 26,000 a channel, 17,000 of the top's own, about 121,000 in all) | estimates | channel 48,325, top's own 26,502, block 219,802; two butterflies a channel, load-enable muxes, scan, hold buffers and spare cells make the difference (plan, "Size at the first synthesis") | 50,084; 25,004; 225,340 | sign-off `placed_cells` |
-| Channel sign-off, both modes | SIGNOFF PASS | PASS, 27 checks; setup +47.9 ps at SS, hold +9.6 ps (its bank port budgets were set from the SRAM's typical view with 10%, an estimate; flat timing judges those paths) | PASS | sign-off |
-| Top sign-off, both modes | SIGNOFF PASS | OPEN: setup -37.6 ps at SS (estimate, listed), clock slew (listed), mutants (listed); hold +5.5 ps at SS, +8.0 ps at FF | OPEN (mutants, ECO goal) | sign-off |
-| Flat timing, top with four channels, SS and FF, both modes | slack at least 0 | setup -71.0 ps at SS (estimate; bank read -71.0 ps, requests -12.9 ps), +118.5 ps at FF; hold +5.5 ps at SS, +8.0 ps at FF; shift mode passes | setup +10.6 ps (estimate, with a flat 10% SRAM derate), hold +2.8 ps | `make flat-timing` |
-| Hold at the SRAM inputs | at least 0 against the view's 50 ps | func mode: +28.3 ps at FF, +127.3 ps at SS (estimate); shift mode not timed by this check (skipped: the SRAM gates' test enable is held at 1 there, and OpenSTA passes no clock edge through such a gate; the sign-off times that mode) | not measured | `make flat-timing` |
+| Block power at the sustained workload (TT, `func`) | at most 178 mW | 161.9 mW (estimate): four channels 60.3 mW (15.08 mW each), SRAMs 91.3 mW, the top's own cells 10.2 mW | 198.2 mW | sign-off `power_mw` |
+| Placed cells (estimates: 26,000 a channel, 17,000 of the top's own, about 121,000 in all) | estimates | channel 48,325, top's own 26,415, block 219,715; two butterflies a channel, load-enable muxes, scan, hold buffers and spare cells make the difference (plan, "Size at the first synthesis") | 50,084; 25,004; 225,340 | sign-off `placed_cells` |
+| Channel sign-off, both modes | SIGNOFF PASS | PASS, 28 checks; setup +47.9 ps at SS, hold +9.6 ps (its bank port budgets were set from the SRAM's typical view with 10%, an estimate; flat timing judges those paths) | PASS | sign-off |
+| Top sign-off, both modes | SIGNOFF PASS | OPEN: setup -44.9 ps at SS (estimate, listed), mutants (listed); hold +8.9 ps at SS, +7.6 ps at FF | OPEN (mutants, ECO goal) | sign-off |
+| Flat timing, top with four channels, SS and FF, both modes | slack at least 0 | setup -71.2 ps at SS (estimate; bank read -71.2 ps, requests -14.2 ps), +121.0 ps at FF; hold +8.9 ps at SS, +7.6 ps at FF; shift mode passes | setup +10.6 ps (estimate, with a flat 10% SRAM derate), hold +2.8 ps | `make flat-timing` |
+| Hold at the SRAM inputs | at least 0 against the view's 50 ps | func mode: +32.9 ps at FF, +125.9 ps at SS (estimate); shift mode not timed by this check (skipped: the SRAM gates' test enable is held at 1 there, and OpenSTA passes no clock edge through such a gate; the sign-off times that mode) | not measured | `make flat-timing` |
 | Channel outline | derived at the freeze | 99.792 x 112.86 um (11,263 um2) | 99.792 x 119.88 um | sign-off |
 | Top die | | 440.64 x 298.08 um (131,346 um2) | 136,105 um2 | sign-off |
-| `core_clk` insertion over the block | at most 595 ps | 580.3 ps at SS, 392.9 ps at FF | 551.4, 373.9 ps | `make clock-report` |
-| `core_clk` skew over the block; inside a channel | 100 ps; 80 ps | 87.1 / 78.0 ps; 55.7 / 51.7 ps (SS / FF) | 94.0 / 72.2; 40.9 / 46.0 ps | `make clock-report` |
+| `core_clk` insertion over the block | at most 595 ps | 590.1 ps at SS, 394.4 ps at FF | 551.4, 373.9 ps | `make clock-report` |
+| `core_clk` skew over the block; inside a channel | 100 ps; 80 ps | 95.1 / 79.8 ps; 55.7 / 51.7 ps (SS / FF) | 94.0 / 72.2; 40.9 / 46.0 ps | `make clock-report` |
 | `rx_clk` insertion | at most 350 ps | 307.3 ps at SS from the top's pins | 313.0 ps | `make clock-report` |
 | Lane data against its `rx_clk` at the capture flop | within 100 ps, SS and FF | worst of 40 lane edges -63.5 ps at SS, -40.4 ps at FF | -74.2, -50.5 ps | `make lane-skew` (`doc/lane_skew.rst` holds release 1.3's table) |
-| Clock slew at register pins | at most 60 ps at TT | top: 14 of 2,771 pins over, up to 74.06 ps (listed); channel passes | passes | sign-off clocks |
+| Clock slew at register pins | at most 60 ps at TT | top: none of 2,771 pins over, 32.9 ps at worst; channel passes | passes | sign-off clocks |
 | Slew, capacitance, fanout at SS | at most 320 ps, Liberty limits | no pin over a limit at either level | passes | sign-off electrical |
 | Static IR drop, 4 mW counted for each SRAM | at most 3% per rail, shared 2% the top and 1% a channel | top 1.27%, channel 0.24% (estimates) | 1.47%, 0.39% | sign-off ir |
-| SLVT share at each level | at most 28% | channel 0.4%, top 14.1% of cells | 0.3%, 6.6% | `make utilization` |
+| SLVT share at each level | at most 28% | channel 0.4%, top 14.5% of cells | 0.3%, 6.6% | `make utilization` |
 | Top global route overflow (R9) | none | 0 on every layer | 0 | flow log |
 | DRC, LVS, routing | clean | clean at both levels | clean | sign-off |
 | Routing layers | at most M6 in the channel, M7 at the top | channel M6, top M7 for signal and clock wires, M9 for its supply straps | same | `make layout-facts` |
@@ -100,28 +102,30 @@ that rests on the SRAM's typical-only view.
 | Plain channels between partitions | at most 12 um | widest 10.368 um, narrowest 0.912 um | same | `make layout-facts` |
 | Link FIFO at the lowest `core_clk` rate, 450 MHz | at most 7 of 8 entries, no point lost | 3 entries in every FIFO, no point lost | same | `make link-fifo` |
 | Mutants | 26 of 30, 14 of 20 control | top 25 of 30 (listed), control 17 of 20; channel passes (27 of 30, 16 of 20) | 25 of 30 | sign-off |
-| Hand-off views against the routed top | within 5 ps | input arcs within 0.01 ps, output arcs within 1.10 ps (SS), 0.76 ps (FF) and 0.85 ps (TT); no absolute path in a name; 28 of 28 checks | 28 of 28 checks | `make views` |
+| Hand-off views against the routed top | within 5 ps | input arcs within 0.01 ps, output arcs within 1.09 ps (SS), 0.75 ps (FF) and 0.85 ps (TT); no absolute path in a name; 28 of 28 checks | 28 of 28 checks | `make views` |
 
 ## Open items
 
 Every open item stands in `signoff/pending` with its figure and cause:
 
-- Setup at SS through the SRAMs (top sign-off -37.6 ps, flat timing -71.0
-  ps on the bank read and -12.9 ps on the requests). These are estimates
+- Setup at SS through the SRAMs (top sign-off -44.9 ps, flat timing -71.2
+  ps on the bank read and -14.2 ps on the requests). These are estimates
   that rest on the derate of the SRAM's typical view; the cause is the
   derated read (348.8 ps) on a path that the architecture fixes at one
   cycle. The bank read would close if the macro's real read at SS were at
-  most about 1.28 times its typical 218 ps.
-- Clock slew at TT at 14 of the top's 2,771 register clock pins (74.06 ps
-  at worst), on the leaves of the tree behind the APB template registers'
-  clock gate. Not repaired on the routed database in this round.
+  most about 1.28 times its typical 218 ps. Top-26 misses by more than
+  top-25 (-37.6, -71.0 and -12.9 ps) from a placement run again on the
+  same inputs: routing the paths again moved single bank read bits by up
+  to 35 ps (bit 3 from -9.6 to -44.9 ps, bit 8 from -37.6 to -9.9 ps), and
+  the routed ECO stage repairs nothing after its full reroute, which took
+  the worst path from -31.1 to -44.8 ps (`runs/clock-leaves-top-26.rst`).
 - Mutants: 25 of 30 are caught at the top against a bar of 26. The five
   survivors (saturation constant, a multiplier's over-range sign, a link
   FIFO read-pointer bit, a clock gate's test enable, the AGU's hybrid flag)
   show only at inputs, clock rates or test settings outside the
   specification (plan, "Mutants that stay open"); four attempts at a test
   are listed.
-- The channel views read the paths across a channel's edge 21 to 36 ps
+- The channel views read the paths across a channel's edge 20 to 35 ps
   better than flat timing at SS (`make view-compare` fails), because
   `write_timing_model` characterizes each arc at an ideal input slew while
   the top brings more slew to the channel's clock and read-data pins
@@ -141,10 +145,11 @@ Known weaknesses that are not misses of a target:
   are given above.
 
 The run records are in `runs/` (`runs/runs.rst` is the table,
-`runs/layouts-2.0-mended.rst` the latest layouts and their sign-off,
+`runs/clock-leaves-top-26.rst` the latest top and the sign-off of both
+levels, `runs/layouts-2.0-mended.rst` the channel's latest layout,
 `runs/layouts-2.0.rst` release 2.0's first layouts, `runs/release-1.3.rst`
 the last release run, and `runs/signoff.csv` holds the sign-off command's
-recorded figures of channel-16 and top-25).
+recorded figures of channel-16 and top-26).
 
 ## Layout of the repository
 
