@@ -78,6 +78,7 @@ ci:
 
 ci-steps:
 	scripts/ci_step model-test $(MAKE) --no-print-directory model-test
+	scripts/ci_step eco-pick bash tests/eco_pick/run.sh
 	scripts/ci_step cases-current sh -c '$(PYTHON) model/make_cases.py --out build/ci/cases >/dev/null && diff -r tests/cases build/ci/cases'
 	scripts/ci_step bench $(SIGNOFF) run signoff/bdd_top.toml -j $(THREADS) --only $(CI_FUNCTION) --out build/signoff/ci_bench
 	scripts/ci_step channel-flow $(MAKE) --no-print-directory channel-global-place

@@ -1,10 +1,24 @@
 # ECO
 # $(call eco,LEVEL,DIR,CONFIG,VIEWS) repairs the timing that the routed database
 # still misses, between the route and finishing stages. The repair reads
-# the constraints as the clock-tree stage does. DIR/eco.rpt times the
-# database before and after, one mode a session, with the mode's case
-# analysis and a fresh extraction, as sign-off does. The database is moved
-# into place only once both are timed.
+# the constraints as the clock-tree stage does, and routes what it changed
+# again (the top routes every signal net again). Each pass of the stage
+# is then timed in DIR/eco.rpt, one mode a session, with the mode's case
+# analysis and a fresh extraction of its own routing, as sign-off does.
+# So the layout that the stage writes is one whose final routing was timed:
+# routing again moves single paths by tens of ps (a full reroute took the
+# top's worst path from -31.1 to -44.8 ps while its repair gained), and a
+# pass that loses is not handed on.
+#
+# PASSES
+# While the best pass so far misses setup, hold, slew, capacitance or
+# fanout in any row, and fewer than BDD_ECO_PASSES passes have run, another
+# pass repairs that pass's database from the extraction of its final
+# routing. The stage writes the best pass (flow/eco_pick: a pass that meets
+# hold and the electrical limits first, then the higher worst setup slack,
+# then the higher total, then the earlier pass), and its name ends the
+# report. The database is moved into place only once every pass is timed.
+BDD_ECO_PASSES ?= 2
 
 # $(call eco_time,LEVEL,DATABASE,STAGE,MODE,REPORT) adds the rows of one
 # mode to REPORT and leaves the extraction in STAGE.spef beside it.
@@ -14,18 +28,25 @@ eco_time = $(call orfs_run,$(1),flow/eco.tcl,$(2),eco_timing_$(3)_$(4)) \
 
 define eco
 $(2)/eco.key: $(2)/route.odb FORCE
-	@flow/stage_key $$@ $(3) 'DESIGN,CLOCK TREE,ROUTING' $(2)/route.odb flow/eco.tcl \
+	@flow/stage_key $$@ $(3) 'DESIGN,CLOCK TREE,ROUTING' $(2)/route.odb flow/eco.tcl flow/eco.mk flow/eco_pick \
 	  constraints/$(1).func.sdc constraints/$(1).shift.sdc $(4)
 
 $(2)/eco.odb: $(2)/eco.key
-	rm -f $(2)/eco.rpt $(2)/eco.rpt.new $(2)/eco.new.odb $(2)/route.spef $(2)/eco.spef
+	rm -f $(2)/eco.rpt $(2)/eco.rpt.new $(2)/eco.new.odb $(2)/eco[0-9]*.odb $(2)/route.spef $(2)/eco*.spef
 	$$(call eco_time,$(1),$(2)/route.odb,route,func,$(2)/eco.rpt.new)
 	$$(call eco_time,$(1),$(2)/route.odb,route,shift,$(2)/eco.rpt.new)
-	$$(call orfs_run,$(1),flow/eco.tcl,$(2)/route.odb,eco) BDD_ECO_DB=$(CURDIR)/$(2)/eco.new.odb \
-	  BDD_ECO_SPEF=$(CURDIR)/$(2)/route.spef
-	$$(call eco_time,$(1),$(2)/eco.new.odb,eco,func,$(2)/eco.rpt.new)
-	$$(call eco_time,$(1),$(2)/eco.new.odb,eco,shift,$(2)/eco.rpt.new)
-	rm -f $(2)/route.spef $(2)/eco.spef
+	for pass in $$$$(seq 1 $(BDD_ECO_PASSES)); do \
+	  from=$$$$(flow/eco_pick next $(2)/eco.rpt.new $(BDD_ECO_PASSES)) || exit 1; \
+	  if [ "$$$$from" = stop ]; then break; fi; \
+	  echo "ECO pass $$$$pass repairs $$$$from"; \
+	  $$(call orfs_run,$(1),flow/eco.tcl,$(2)/$$$$from.odb,eco$$$$pass) BDD_ECO_DB=$(CURDIR)/$(2)/eco$$$$pass.odb \
+	    BDD_ECO_SPEF=$(CURDIR)/$(2)/$$$$from.spef || exit 1; \
+	  $$(call eco_time,$(1),$(2)/eco$$$$pass.odb,eco$$$$pass,func,$(2)/eco.rpt.new) || exit 1; \
+	  $$(call eco_time,$(1),$(2)/eco$$$$pass.odb,eco$$$$pass,shift,$(2)/eco.rpt.new) || exit 1; \
+	done
+	chosen=$$$$(flow/eco_pick pick $(2)/eco.rpt.new) && mv $(2)/$$$$chosen.odb $(2)/eco.new.odb \
+	  && echo "written $$$$chosen" >> $(2)/eco.rpt.new
+	rm -f $(2)/route.spef $(2)/eco[0-9]*.spef $(2)/eco[0-9]*.odb
 	mv $(2)/eco.rpt.new $(2)/eco.rpt
 	mv $(2)/eco.new.odb $$@
 endef

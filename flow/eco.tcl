@@ -371,7 +371,9 @@ if {$touched} {
   # nets. Routed incrementally, the top stopped with DRT-1231 (no access
   # point for the SI pin of u_reduce/pair_low[11], a flop that no repair
   # touched) in every form tried, and a retry that removed the wires beside
-  # that pin stalled at 556 violations.
+  # that pin stalled at 556 violations. The new routing moves single paths
+  # by tens of ps from what the repair timed, so the pass is timed again
+  # from its own extraction before the stage hands it on (flow/eco.mk).
   if {[env_var_equals BDD_ECO_REROUTE_ALL 1]} {
     set unrouted 0
     foreach net [$block getNets] {
@@ -411,8 +413,10 @@ if {![design_is_routed]} {
   utl::error FLW 976 "The ECO left unrouted nets"
 }
 
-# The repaired nets are still estimated from placement here. The rows of the
-# report after the ECO come from a new extraction.
+# The repaired nets are still estimated from placement here, and the
+# routing has changed since the repair timed them. The stage judges this
+# pass from the rows that a new extraction of its routing gives, and repairs
+# again from that extraction while the pass misses (flow/eco.mk).
 puts $report_heading
 foreach row [violation_rows repair flow] {
   puts $row

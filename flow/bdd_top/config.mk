@@ -93,7 +93,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export BDD_ECO_SETUP_MARGIN = 35
 # Its detailed route starts from no signal wires (flow/eco.tcl): routed
 # incrementally, it stopped with DRT-1231 on top-16. Its setup repair runs
-# three rounds, each from the extraction read again (flow/eco.tcl).
+# three rounds, each from the extraction read again (flow/eco.tcl). Each
+# pass is timed again from the extraction of its new routing, and repaired
+# again from it while it misses (flow/eco.mk).
 export BDD_ECO_REROUTE_ALL = 1
 export BDD_ECO_SETUP_ROUNDS = 3
 # The top's own scan outputs end on repeaters up to 99 um from their pins,
