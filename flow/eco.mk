@@ -39,10 +39,10 @@ $(2)/eco.odb: $(2)/eco.key
 	  from=$$$$(flow/eco_pick next $(2)/eco.rpt.new $(BDD_ECO_PASSES)) || exit 1; \
 	  if [ "$$$$from" = stop ]; then break; fi; \
 	  echo "ECO pass $$$$pass repairs $$$$from"; \
-	  $$(call orfs_run,$(1),flow/eco.tcl,$(2)/$$$$from.odb,eco$$$$pass) BDD_ECO_DB=$(CURDIR)/$(2)/eco$$$$pass.odb \
+	  $$(call orfs_run,$(1),flow/eco.tcl,$(2)/$$$$from.odb,eco$$$${pass}) BDD_ECO_DB=$(CURDIR)/$(2)/eco$$$${pass}.odb \
 	    BDD_ECO_SPEF=$(CURDIR)/$(2)/$$$$from.spef || exit 1; \
-	  $$(call eco_time,$(1),$(2)/eco$$$$pass.odb,eco$$$$pass,func,$(2)/eco.rpt.new) || exit 1; \
-	  $$(call eco_time,$(1),$(2)/eco$$$$pass.odb,eco$$$$pass,shift,$(2)/eco.rpt.new) || exit 1; \
+	  $$(call eco_time,$(1),$(2)/eco$$$${pass}.odb,eco$$$${pass},func,$(2)/eco.rpt.new) || exit 1; \
+	  $$(call eco_time,$(1),$(2)/eco$$$${pass}.odb,eco$$$${pass},shift,$(2)/eco.rpt.new) || exit 1; \
 	done
 	chosen=$$$$(flow/eco_pick pick $(2)/eco.rpt.new) && mv $(2)/$$$$chosen.odb $(2)/eco.new.odb \
 	  && echo "written $$$$chosen" >> $(2)/eco.rpt.new

@@ -179,7 +179,8 @@ OpenROAD and OpenSTA, Verilator, Icarus Verilog and Python 3 with NumPy.
 ## Building and testing
 
 ```
-make ci           # the test command: model test, cases, sign-off lock/design/bench/coverage/mutants,
+make ci           # the test command: model test, the ECO stage's pass judge (tests/eco_pick), cases,
+                  # sign-off lock/design/bench/coverage/mutants,
                   # channel through global placement with its checks, top synthesis,
                   # early sign-off of both levels; ends with "N passed, N failed"
 make unit-tests   # unit harnesses under tests/, the channel with BUTTERFLIES 2 and 1 (not part of make ci)
