@@ -18,6 +18,12 @@
 # hold and the electrical limits first, then the higher worst setup slack,
 # then the higher total, then the earlier pass), and its name ends the
 # report. The database is moved into place only once every pass is timed.
+# A later pass whose repair or routing session fails leaves no database:
+# the report says "failed ecoN", no further pass runs, and the stage writes
+# the best pass that was timed. A failed first pass or timing session stops
+# the stage. On the top, the second pass's setup repair crashed OpenROAD
+# (signal 11 in GlobalRouter::addDirtyNet, from swapMaster) on the first
+# pass's routed database (run top-27).
 BDD_ECO_PASSES ?= 2
 
 # $(call eco_time,LEVEL,DATABASE,STAGE,MODE,REPORT) adds the rows of one
@@ -39,8 +45,12 @@ $(2)/eco.odb: $(2)/eco.key
 	  from=$$$$(flow/eco_pick next $(2)/eco.rpt.new $(BDD_ECO_PASSES)) || exit 1; \
 	  if [ "$$$$from" = stop ]; then break; fi; \
 	  echo "ECO pass $$$$pass repairs $$$$from"; \
-	  $$(call orfs_run,$(1),flow/eco.tcl,$(2)/$$$$from.odb,eco$$$${pass}) BDD_ECO_DB=$(CURDIR)/$(2)/eco$$$${pass}.odb \
-	    BDD_ECO_SPEF=$(CURDIR)/$(2)/$$$$from.spef || exit 1; \
+	  if ! $$(call orfs_run,$(1),flow/eco.tcl,$(2)/$$$$from.odb,eco$$$${pass}) BDD_ECO_DB=$(CURDIR)/$(2)/eco$$$${pass}.odb \
+	    BDD_ECO_SPEF=$(CURDIR)/$(2)/$$$$from.spef; then \
+	    if [ $$$$pass -eq 1 ]; then exit 1; fi; \
+	    echo "ECO pass $$$$pass FAILED: no database, see its log eco$$$${pass}.log"; \
+	    rm -f $(2)/eco$$$${pass}.odb; echo "failed eco$$$${pass}" >> $(2)/eco.rpt.new; break; \
+	  fi; \
 	  $$(call eco_time,$(1),$(2)/eco$$$${pass}.odb,eco$$$${pass},func,$(2)/eco.rpt.new) || exit 1; \
 	  $$(call eco_time,$(1),$(2)/eco$$$${pass}.odb,eco$$$${pass},shift,$(2)/eco.rpt.new) || exit 1; \
 	done

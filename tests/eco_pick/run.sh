@@ -6,6 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 out=${OUT:-build/eco_pick}
 rm -rf "$out" && mkdir -p "$out"
+export OUT=$out
 failed=0
 
 heading="stage  mode   corner    setup_wns    setup_tns     hold_wns     hold_tns   slew    cap fanout"
@@ -75,6 +76,9 @@ expect met_stops stop next "$out/met.rpt" 2
 { cat "$out/met.rpt"; echo "written eco1"; } > "$out/written.rpt"
 expect closing_line_read eco1 pick "$out/written.rpt"
 
+{ route_rows; pass_rows eco1 -44.8 7.6 0; echo "failed eco2"; } > "$out/failed.rpt"
+expect failed_pass_not_taken eco1 pick "$out/failed.rpt"
+
 { route_rows; pass_rows eco1 -44.8 7.6 0; echo "eco1   func   SS   oops"; } > "$out/unread.rpt"
 expect_fail unread_line pick "$out/unread.rpt"
 { route_rows; pass_rows eco1 -44.8 7.6 0 | head -2; } > "$out/mode_missing.rpt"
@@ -88,5 +92,7 @@ expect_fail no_route_rows pick "$out/no_route.rpt"
 expect_fail no_pass pick "$out/route_only.rpt"
 expect_fail no_report pick "$out/absent.rpt"
 expect_fail bad_limit next "$out/one_pass.rpt" two
+
+bash "$(dirname "$0")/stage.sh" || failed=1
 
 exit $failed
