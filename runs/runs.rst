@@ -482,3 +482,14 @@ that the stage does not produce.
      - 0
      - 3,802 (sign-off)
      - `clock-leaves-top-26 <clock-leaves-top-26.rst>`_
+   * - top-27
+     - top
+     - 0a421ab and 0ea5235 (ECO passes judged after their own routing); working build, ``make layouts THREADS=8``, channel-16 rebuilt from RTL (same files)
+     - top from synthesis to the ECO stage's first pass, top-26's rows again (route -31.1 ps, first pass -44.8 ps at SS); the second pass crashed OpenROAD (signal 11 in the setup repair), so the layout did not finish; no sign-off of it
+     - -44.8 (ECO stage, first pass)
+     - -0.20
+     - +7.6 (ECO stage, FF)
+     - 0
+     - 0 (ECO routing)
+     - n/r
+     - `eco-passes-top-27 <eco-passes-top-27.rst>`_

@@ -30,8 +30,16 @@ layouts are runs channel-16 (`runs/layouts-2.0-mended.rst`, built from RTL
 at commit 1845345) and top-26 (`runs/clock-leaves-top-26.rst`, built on
 channel-16 at commit 67b20fb, whose clock tree takes every buffer that
 drives a register's clock pin as a leaf, those behind clock gates
-included), both in the working build; every flow input of them is the
-same at this commit. The sign-off command and our own checks then gave:
+included), both in the working build. Since then the routed ECO stage
+has changed (`flow/eco.mk`, `flow/eco_pick`): each of its passes is timed
+from the extraction of its own final routing, a second pass repairs again
+from that extraction while the best pass misses, and the stage writes the
+best timed pass. The layout made with it, run top-27
+(`runs/eco-passes-top-27.rst`), **did not finish**: it repeated channel-16
+and top-26 up to the top's first ECO pass, and the second pass crashed
+OpenROAD in its setup repair. Top-26 is still the last finished top, and
+at this commit neither level's ECO stage has run in the flow. The
+sign-off command and our own checks on channel-16 and top-26 gave:
 
 - `bdd_channel`: **SIGNOFF PASS**, 28 checks, its figures equal to the
   recorded ones of `runs/signoff.csv`.
@@ -114,11 +122,19 @@ Every open item stands in `signoff/pending` with its figure and cause:
   derated read (348.8 ps) on a path that the architecture fixes at one
   cycle. The bank read would close if the macro's real read at SS were at
   most about 1.28 times its typical 218 ps. Top-26 misses by more than
-  top-25 (-37.6, -71.0 and -12.9 ps) from a placement run again on the
-  same inputs: routing the paths again moved single bank read bits by up
-  to 35 ps (bit 3 from -9.6 to -44.9 ps, bit 8 from -37.6 to -9.9 ps), and
-  the routed ECO stage repairs nothing after its full reroute, which took
-  the worst path from -31.1 to -44.8 ps (`runs/clock-leaves-top-26.rst`).
+  top-25 (-37.6, -71.0 and -12.9 ps), the listed figures, from a
+  placement run again on the same inputs: routing the paths again moved
+  single bank read bits by up to 35 ps (bit 3 from -9.6 to -44.9 ps, bit 8
+  from -37.6 to -9.9 ps), and top-26's routed ECO stage handed on its full
+  reroute untimed, which took the worst path from -31.1 to -44.8 ps. The
+  stage now times and judges every pass after its last routing, but its
+  second pass crashed OpenROAD on the top (signal 11 in
+  `GlobalRouter::addDirtyNet`, from `swapMaster` in the setup repair), so
+  no layout has yet come back to top-25's figures
+  (`runs/eco-passes-top-27.rst`). The ECO's setup repair cannot move the
+  worst bank read path at all (sizing, pin swaps and threshold voltages
+  leave it at its routed figure), so a second pass gains only where its
+  new routing happens to be shorter.
 - Mutants: 25 of 30 are caught at the top against a bar of 26. The five
   survivors (saturation constant, a multiplier's over-range sign, a link
   FIFO read-pointer bit, a clock gate's test enable, the AGU's hybrid flag)
@@ -145,8 +161,9 @@ Known weaknesses that are not misses of a target:
   are given above.
 
 The run records are in `runs/` (`runs/runs.rst` is the table,
-`runs/clock-leaves-top-26.rst` the latest top and the sign-off of both
-levels, `runs/layouts-2.0-mended.rst` the channel's latest layout,
+`runs/eco-passes-top-27.rst` the ECO stage's passes and the unfinished
+layout made with them, `runs/clock-leaves-top-26.rst` the latest finished
+top and the sign-off of both levels, `runs/layouts-2.0-mended.rst` the channel's latest layout,
 `runs/layouts-2.0.rst` release 2.0's first layouts, `runs/release-1.3.rst`
 the last release run, and `runs/signoff.csv` holds the sign-off command's
 recorded figures of channel-16 and top-26).
