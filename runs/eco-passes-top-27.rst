@@ -102,3 +102,50 @@ The same script on the same database crashed at the same point when run
 again by hand (four threads). On the routed database of the route stage
 the first pass's repair does not crash; the second pass reads a database
 that the stage's own ``global_route`` and detailed route wrote.
+
+A second pass outside the flow
+------------------------------
+
+To learn what a second pass gives once it runs, ``flow/eco.tcl`` was run
+by hand on ``eco1`` and its extraction, from a copy outside the tree with
+two lines changed: ``global_route -start_incremental`` ahead of the
+repairs, and ``global_route -end_incremental`` in place of its global
+route after them (the crash comes from the global router's database
+callback, which a session in incremental mode has set up). With that, the
+setup repair did not crash: three rounds, 70, 12 and 2 cells resized,
+worst path -44.9 ps in every round (at ``u_channel0/mem_rd_data[3]``
+again); 58 cells changed, the full reroute took 28,853 nets, 0
+violations. Timed as the stage times a pass, with ``flow/eco.tcl`` as
+committed::
+
+   stage  mode   corner    setup_wns    setup_tns     hold_wns     hold_tns   slew    cap fanout
+   eco2   func   SS            -46.4       -247.4          9.8          0.0      0      0      0
+   eco2   func   FF            138.2          0.0          4.6          0.0      0      0      0
+   eco2   shift  SS           2479.6          0.0         34.4          0.0      0      0      0
+   eco2   shift  FF           2504.5          0.0         10.2          0.0      0      0      0
+
+This pass is worse than the first (-46.4 against -44.8 ps, TNS -247.4
+against -199.7), so the stage's judge would write the first pass, and
+the layout would still be top-26's. The change that avoids the crash is
+not in the flow: it was run once, by hand, and changes what the first
+pass does too (the comment in ``flow/eco.tcl`` records that an
+incremental start stopped the repair with GRT-0703 on top-13).
+
+What this leaves
+----------------
+
+- The test that shows the fault, the sign-off's setup/func/SS and ``make
+  flat-timing``, has results on top-26 only (sign-off -44.9 ps at
+  ``rd_out[3]`` to ``mem_rd_data[3]``, 21 endpoints, -0.200 ns; flat bank
+  read -71.2 ps, requests -14.2 ps; ``runs/clock-leaves-top-26.rst``).
+  No new layout was signed off or timed flat.
+- The stage's setup repair cannot move the worst bank read path: in
+  every round of both passes it stayed at its routed figure. A pass
+  therefore gains on it only where its new routing happens to be
+  shorter, and of the three routings seen of this placement (top-26's
+  route stage, its ECO, the pass above) the route stage's was the best.
+  The judged passes stop a losing reroute from being handed on; they do
+  not bring the path back to -37.6 ps by themselves. Moves that change
+  the path itself (a buffer on the crossbar's long select wire, or
+  keeping the route stage's wires where the repair changed nothing) are
+  not in the stage.

@@ -134,7 +134,8 @@ Every open item stands in `signoff/pending` with its figure and cause:
   (`runs/eco-passes-top-27.rst`). The ECO's setup repair cannot move the
   worst bank read path at all (sizing, pin swaps and threshold voltages
   leave it at its routed figure), so a second pass gains only where its
-  new routing happens to be shorter.
+  new routing happens to be shorter: one run by hand with the crash
+  avoided gave -46.4 ps, worse than the first pass's -44.8 ps.
 - Mutants: 25 of 30 are caught at the top against a bar of 26. The five
   survivors (saturation constant, a multiplier's over-range sign, a link
   FIFO read-pointer bit, a clock gate's test enable, the AGU's hybrid flag)
